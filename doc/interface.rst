@@ -94,8 +94,8 @@ segment may be partial. The bytes of a flow form one byte stream, in beat
 order and lane order, across all of its segments.
 
 The sender must start a segment only after the previous one has ended,
-and must set ``st_cfg`` only on a beat that has both ``st_start`` and
-``st_end`` set. Other sequences are protocol errors and their outcome is
+must give every payload beat an ``st_count`` from 1 to 16, and must set
+``st_cfg`` only on a beat that has both ``st_start`` and ``st_end`` set. Other sequences are protocol errors and their outcome is
 undefined, but the engine keeps running and a reset clears it.
 
 A segment costs its beats plus one cycle. In the cycle after the
@@ -144,7 +144,10 @@ A signature of ``L`` bytes (4 to 11) has ``L - 3`` windows. Load its last
 window at position 7, the one before at position 6 and so on, and set the
 positions below its first window in every bucket of the table. A
 signature then flags at its last byte wherever it stands in the flow,
-including its first bytes, because ``V`` starts at all ones.
+including its first bytes, because ``V`` starts at all ones. For the same
+reason a flow whose first windows match the tail of a longer signature
+flags that signature too. Such candidates follow exactly from the rules
+above and are expected, and the verifier discards them.
 
 A candidate record has this form:
 
@@ -259,11 +262,13 @@ Opcode  Result
 7       ``0xFFFFFFFF``
 ======  ================================================================
 
-Order. A packet acts in stream order with the segments around it. Its
+Order. A packet acts in stream order with the segments around it. It is not a
+segment of any slot, so its ``st_slot`` never makes a slot valid. Its
 response leaves after every candidate of the beats transferred before
 it and before any candidate of the beats transferred after it. A table
 write takes effect for every beat transferred after the packet and for
-none transferred before it. A table read returns the bucket as written
+none transferred before it. A window belongs to the beat of its last
+byte, so a window that spans the write uses the new table. A table read returns the bucket as written
 by the last table write before it. A clear acts as described under
 `Context`_.
 
@@ -274,7 +279,9 @@ down; read 1, write 0 down; read 0 down) on every word. ``st_ready`` is
 low from the cycle after the packet's transfer until the test ends. The
 response is sent when it ends. After a BIST the tables hold no defined
 contents and every slot is cleared, so you must write the tables again
-before sending payload.
+before sending payload. Until a bucket is written again, a read of it
+returns an undefined result (its kind, opcode and tag are still
+defined), and payload that hashes to it gives undefined candidates.
 
 Reset
 -----
@@ -291,7 +298,11 @@ Minimum ``rst_n`` low time    4 cycles   16 cycles
 ============================  =========  =========
 
 A beat or record in flight when ``rst_n`` falls is discarded, and so is a
-beat transferred in the first two cycles in which ``rst_n`` is low. From
+beat transferred in the first two cycles in which ``rst_n`` is low. A
+record may still be transferred on the candidate port in those two
+cycles, and whether the records of beats transferred shortly before the
+reset leave at all is free. A table write or BIST cut by a reset leaves
+the buckets it touched undefined. From
 the third cycle of a reset until reset has ended behind the port,
 ``st_ready`` and ``cd_valid`` are low. At the top, ``st_ready`` stays low
 until every engine has left reset. After reset a port may accept its
@@ -311,6 +322,8 @@ accepts nothing after the packet until all eight engines have taken it,
 so the packet keeps its place in its own port's stream. Against the
 other ports' streams its place is free: an engine may take it before or
 after any segment of its own port that is in flight at the same time.
+Broadcasts are delivered one at a time, so every engine takes them in the
+same order.
 A packet without the ``all`` bit goes to its own engine only.
 
 ``cd_data[39:0]`` carries the engine's record and ``cd_data[42:40]`` the
