@@ -1,0 +1,41 @@
+include = "signoff/pfe_top.limits.toml"
+design = "designs/pfe_top.json"
+patience = 4
+
+[files]
+synth = "build/pfe_top/results/asap7/pfe_top/base/1_2_yosys.v"
+odb = "build/pfe_top/results/asap7/pfe_top/base/6_final.odb"
+gds = "build/pfe_top/results/asap7/pfe_top/base/6_final.gds"
+
+# Functional mode
+[[mode]]
+name = "func"
+sdc = ["constraints/pfe_top.sdc"]
+
+# Scan shift
+[[mode]]
+name = "shift"
+sdc = ["constraints/pfe_top.sdc"]
+
+# Hardened engine
+[[macro]]
+name = "pfe_engine"
+lef = "build/pfe_engine/views/pfe_engine.lef"
+gds = "build/pfe_engine/results/asap7/pfe_engine/base/6_final.gds"
+lib = { slow = "build/pfe_engine/views/pfe_engine_slow.lib", typical = "build/pfe_engine/views/pfe_engine_typical.lib", fast = "build/pfe_engine/views/pfe_engine_fast.lib" }
+
+# Memories inside the engine
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+# Scan stitched by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after global placement"
