@@ -6,6 +6,25 @@ synth = "build/pfe_engine/results/asap7/pfe_engine/base/1_2_yosys.v"
 odb = "build/pfe_engine/results/asap7/pfe_engine/base/6_final.odb"
 gds = "build/pfe_engine/results/asap7/pfe_engine/base/6_final.gds"
 
+# Engine port budgets: a top spine register drives every input and takes
+# every output next to the pins, so 300 ps of each cycle is left outside
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # Functional mode
 [[mode]]
 name = "func"

@@ -1,0 +1,40 @@
+# Emmonsite-PFE build
+
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+.PHONY: all ci model-test cases bench bench-engine bench-top mutants check-engine-floorplan signoff
+
+all: engine-place top-place
+
+include flow/pfe_engine.mk
+include flow/pfe_top.mk
+
+# Continuous integration, the README's test command
+ci:
+	scripts/ci.sh
+
+# Reference model
+model-test:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+# Directed cases from the model
+cases:
+	python3 model/gen_cases.py
+
+# Benches on the RTL through signoff
+bench: bench-engine bench-top
+
+bench-engine:
+	signoff run signoff/pfe_engine.toml --only lock,design,bench --out build/signoff_bench/pfe_engine
+
+bench-top:
+	signoff run signoff/pfe_top.toml --only lock,design,bench --out build/signoff_bench/pfe_top
+
+mutants:
+	signoff run signoff/pfe_engine.toml --only mutants --out build/signoff_mutants/pfe_engine
+	signoff run signoff/pfe_top.toml --only mutants --out build/signoff_mutants/pfe_top
+
+# Floorplan and scan targets of the placed engine
+check-engine-floorplan: engine-check

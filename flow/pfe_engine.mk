@@ -1,0 +1,112 @@
+# Engine partition flow targets
+
+ENGINE_REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ENGINE_WORK ?= $(ENGINE_REPO)/build/pfe_engine
+ENGINE_RESULTS = $(ENGINE_WORK)/results/asap7/pfe_engine/base
+ENGINE_CONFIG = $(ENGINE_REPO)/flow/pfe_engine/config.mk
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD_EXE ?= openroad
+PYTHON_EXE ?= python3
+
+# The platform overwrites DONT_USE_CELLS, so the list is given here. Synthesis
+# also keeps DFFHQx4 out, because it has no scan twin. Later stages free the
+# scan flops and clock gates for sizing.
+ENGINE_DONT_USE_SYNTH = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+ENGINE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICGx*DC*
+
+ENGINE_FILES ?= $(ENGINE_REPO)/rtl/engine/files.txt
+ENGINE_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(ENGINE_CONFIG) WORK_HOME=$(ENGINE_WORK) ENGINE_FILES=$(ENGINE_FILES) NUM_CORES=8
+
+ENGINE_RTL = $(addprefix $(ENGINE_REPO)/,$(shell grep -v '^\s*\(\#\|$$\)' $(ENGINE_FILES) 2>/dev/null))
+ENGINE_SYNTH_INPUTS = $(ENGINE_FILES) $(ENGINE_RTL) $(ENGINE_CONFIG) $(ENGINE_REPO)/constraints/pfe_engine.sdc
+ENGINE_FLOORPLAN_INPUTS = $(ENGINE_WORK)/synth.stamp $(ENGINE_REPO)/flow/pfe_engine/floorplan.py \
+	$(ENGINE_REPO)/flow/pfe_engine/pdn.tcl $(ENGINE_REPO)/flow/common/scan_swap.tcl
+ENGINE_PLACE_INPUTS = $(ENGINE_WORK)/floorplan.stamp $(ENGINE_REPO)/flow/common/scan_stitch.tcl
+
+# Hash the contents of a stage's inputs and the settings given here: $(call engine_hash,FILES)
+ENGINE_SETTINGS = $(FLOW_HOME) $(ENGINE_DONT_USE_SYNTH) $(ENGINE_DONT_USE)
+engine_hash = { cat $(1); echo '$(ENGINE_SETTINGS)'; } | sha256sum | cut -d' ' -f1
+
+# Run a stage unless its stamp holds the same hash: $(call engine_stage,NAME,INPUTS,COMMANDS)
+define engine_stage
+	@mkdir -p $(ENGINE_WORK)
+	@hash=$$($(call engine_hash,$(2))) || exit 1; \
+	if [ -f $(ENGINE_WORK)/$(1).stamp ] && [ "$$hash" = "$$(cat $(ENGINE_WORK)/$(1).stamp)" ]; then \
+	  echo "engine-$(1): inputs unchanged, kept"; \
+	else \
+	  echo "engine-$(1): running"; \
+	  rm -f $(ENGINE_WORK)/$(1).stamp; \
+	  ( $(3) ) && echo $$hash > $(ENGINE_WORK)/$(1).stamp; \
+	fi; \
+	test -f $(ENGINE_WORK)/$(1).stamp
+endef
+
+.PHONY: engine-synth engine-floorplan engine-place engine-timing engine-picture engine-abstract engine-check engine-check-demo
+
+engine-synth:
+	@test -f $(ENGINE_FILES) || { echo "engine-synth: $(ENGINE_FILES) is missing"; exit 1; }
+	$(call engine_stage,synth,$(ENGINE_SYNTH_INPUTS),\
+	  $(ENGINE_ORFS) clean_synth && \
+	  $(ENGINE_ORFS) DONT_USE_CELLS="$(ENGINE_DONT_USE_SYNTH)" synth)
+
+engine-floorplan: engine-synth
+	$(call engine_stage,floorplan,$(ENGINE_FLOORPLAN_INPUTS),\
+	  $(PYTHON_EXE) $(ENGINE_REPO)/flow/pfe_engine/floorplan.py \
+	    --netlist $(ENGINE_RESULTS)/1_2_yosys.v --out $(ENGINE_WORK)/floorplan \
+	    --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef \
+	          $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x*.lef && \
+	  $(ENGINE_ORFS) clean_floorplan && \
+	  $(ENGINE_ORFS) DONT_USE_CELLS="$(ENGINE_DONT_USE)" do-floorplan)
+
+engine-place: engine-floorplan
+	$(call engine_stage,place,$(ENGINE_PLACE_INPUTS),\
+	  $(ENGINE_ORFS) clean_place && \
+	  $(ENGINE_ORFS) DONT_USE_CELLS="$(ENGINE_DONT_USE)" do-place)
+	@cp -p $(ENGINE_RESULTS)/3_place.odb $(ENGINE_WORK)/placed.odb
+
+# Placed timing at the slow corner
+engine-timing: engine-place
+	@mkdir -p $(ENGINE_WORK)/timing
+	cd $(ENGINE_REPO) && for stage in global_place:3_3_place_gp.odb placed:3_place.odb; do \
+	  ENGINE_RESULTS=$(ENGINE_RESULTS) ENGINE_REPORTS=$(ENGINE_WORK)/timing \
+	  ENGINE_STAGE=$${stage%%:*} ENGINE_ODB=$${stage##*:} \
+	  $(OPENROAD_EXE) -exit -no_init -threads 8 flow/pfe_engine/report_timing.tcl \
+	  > $(ENGINE_WORK)/timing/$${stage%%:*}.log 2>&1 || { tail -20 $(ENGINE_WORK)/timing/$${stage%%:*}.log; exit 1; }; \
+	  grep '^report_timing:' $(ENGINE_WORK)/timing/$${stage%%:*}.log; \
+	done
+
+# Layout picture of the placed engine
+engine-picture: engine-place
+	cd $(ENGINE_REPO) && $(OPENROAD_EXE) -python -exit flow/pfe_engine/picture.py \
+	  $(ENGINE_RESULTS)/3_place.odb $(ENGINE_WORK)/placed.png 2>&1 | grep '^picture:'
+
+# Abstract of the placed engine for the top, with the M6 bands open
+engine-abstract: engine-place
+	cd $(ENGINE_REPO) && for corner in slow fast; do \
+	  ENGINE_ODB=$(ENGINE_WORK)/placed.odb ENGINE_ABSTRACT=$(ENGINE_WORK)/abstract ENGINE_CORNER=$$corner \
+	  $(OPENROAD_EXE) -exit -no_init -threads 8 flow/pfe_engine/abstract.tcl \
+	  > $(ENGINE_WORK)/abstract_$$corner.log 2>&1 || { tail -20 $(ENGINE_WORK)/abstract_$$corner.log; exit 1; }; \
+	  grep '^abstract:' $(ENGINE_WORK)/abstract_$$corner.log; \
+	done
+	$(PYTHON_EXE) $(ENGINE_REPO)/flow/pfe_engine/open_bands.py $(ENGINE_WORK)/abstract/pfe_engine.lef
+
+# Floorplan and scan check of the placed engine
+engine-check: engine-place
+	cd $(ENGINE_REPO) && $(OPENROAD_EXE) -python -exit flow/check_engine_floorplan.py \
+	  --odb $(ENGINE_RESULTS)/3_place.odb --config $(ENGINE_CONFIG)
+
+# The check on a copy with one pin moved off the spine edge, which must fail there
+engine-check-demo: engine-place
+	@mkdir -p $(ENGINE_WORK)/check_demo
+	cd $(ENGINE_REPO) && $(OPENROAD_EXE) -python -exit flow/pfe_engine/move_pin.py \
+	  --odb $(ENGINE_RESULTS)/3_place.odb --pin 'st_data[0]' --out $(ENGINE_WORK)/check_demo/moved_pin.odb
+	cd $(ENGINE_REPO) && { $(OPENROAD_EXE) -python -exit flow/check_engine_floorplan.py \
+	  --odb $(ENGINE_WORK)/check_demo/moved_pin.odb --config $(ENGINE_CONFIG); echo "exit $$?"; } \
+	  > $(ENGINE_WORK)/check_demo/check.log 2>&1 || true
+	@cat $(ENGINE_WORK)/check_demo/check.log
+	@grep -q '^exit 1$$' $(ENGINE_WORK)/check_demo/check.log \
+	  && grep -qF "FAIL pins_on_spine_edge: 1 pins off the south edge ['st_data[0] at y" $(ENGINE_WORK)/check_demo/check.log \
+	  && [ "$$(grep -c '^FAIL' $(ENGINE_WORK)/check_demo/check.log)" = 1 ] \
+	  && echo "engine-check-demo: the check failed on the moved pin alone, as it must" \
+	  || { echo "engine-check-demo: the check did not fail on the moved pin alone"; exit 1; }

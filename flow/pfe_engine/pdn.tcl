@@ -1,0 +1,73 @@
+# Engine power grid
+
+# Connect the supplies
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDDPE$}
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDDCE$}
+add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSSE$}
+global_connect
+set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
+
+# M6 bands for the top's buses
+# M6 is split into periods of 168 tracks (10.752 um) from the die origin. The
+# top third of each period (56 tracks) is left free of every engine shape,
+# so the engine's straps sit in the lower two thirds.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m6_pitch 0.064
+set m6_offset 0.016
+set band_period [expr {168 * $m6_pitch}]
+set band_low [expr {112 * $m6_pitch + $m6_offset - $m6_pitch / 2}]
+set band_high [expr {168 * $m6_pitch + $m6_offset - $m6_pitch / 2}]
+
+# Place two strap pairs in the free part of each period
+# pdngen counts strap offsets from the core edge, so the die-based positions
+# are shifted by the core origin.
+set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set strap_width 0.288
+set strap_spacing 0.096
+set strap_offsets {}
+foreach position {1.0 4.6} {
+  set offset [expr {fmod($position - $core_y0, $band_period)}]
+  if {$offset < 0} {
+    set offset [expr {$offset + $band_period}]
+  }
+  lappend strap_offsets $offset
+}
+
+# Standard-cell grid
+define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M6}
+add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
+foreach offset $strap_offsets {
+  add_pdn_stripe -grid {top} -layer {M6} -width $strap_width -spacing $strap_spacing \
+    -pitch $band_period -offset $offset
+}
+add_pdn_connect -grid {top} -layers {M1 M2}
+add_pdn_connect -grid {top} -layers {M2 M5}
+add_pdn_connect -grid {top} -layers {M5 M6}
+
+# Macro grids, joined from their M4 pins to the M5 straps
+define_pdn_grid -name {macro_upright} -voltage_domains {CORE} -macro \
+  -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
+add_pdn_connect -grid {macro_upright} -layers {M4 M5}
+define_pdn_grid -name {macro_turned} -voltage_domains {CORE} -macro \
+  -orient {R90 R270 MXR90 MYR90} -halo {2.0 2.0 2.0 2.0} -default
+add_pdn_connect -grid {macro_turned} -layers {M4 M5}
+
+# Block signal routing in the bands
+# The obstructions keep the router out of the reserved M6 tracks. They must
+# be left out of the abstract that the top reads, which routes its buses there.
+set m6 [[ord::get_db_tech] findLayer M6]
+set die [$block getDieArea]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set bands 0
+for {set base 0.0} {$base + $band_low < $die_height} {set base [expr {$base + $band_period}]} {
+  set low [expr {round(($base + $band_low) * $dbu)}]
+  set high [expr {min(round(($base + $band_high) * $dbu), [$die yMax])}]
+  odb::dbObstruction_create $block $m6 [$die xMin] $low [$die xMax] $high
+  incr bands
+}
+puts "pdn: $bands M6 bands of [expr {56 * $m6_pitch}] um every $band_period um reserved"
