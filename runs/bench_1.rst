@@ -1,0 +1,27 @@
+bench_1
+=======
+
+Made by ``signoff run`` with ``--only lock,design,bench``, then
+``--only mutants,coverage``, on the RTL and benches of commit 480171a.
+
+======================  ==========  ==========
+Figure                  Engine      Top
+======================  ==========  ==========
+Bench runs passed       12 of 12    11 of 11
+payload_gbps            102.4       819.2
+Lines covered           99.4%       100%
+Branches covered        98.6%       99.4%
+Mutants caught          93.3%       86.7%
+Control mutants caught  95.0%       85.0%
+======================  ==========  ==========
+
+The first candidate of a beat reached the engine port in 6 cycles in every
+measured case. Both mutant bars pass, but survivors remain, and each is
+being answered with a better test:
+
+- engine: ``st_cfg`` inverted in the ready rule (the payload rate falls, and
+  the workload run only printed it); a select-stage any-flag stuck at 1;
+  the context macro enabled in idle cycles.
+- top: a BIST read step stuck, the north reset released a cycle early, one
+  AND term of the shift-AND network in engine 2, two select-stage any-flags,
+  a clock-gate enable stuck at 1, and a BIST state constant.

@@ -1,0 +1,23 @@
+Runs
+====
+
+One row a run of the physical flow, newest last. Slack is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of setup uncertainty.
+Placement slack uses ideal clocks and estimated wire parasitics, and the
+macros' typical-only timing with a 10% derate, so it is an estimate. A
+dash means the stage did not produce the figure.
+
+.. csv-table::
+   :file: runs.csv
+   :header-rows: 1
+
+Records
+-------
+
+- `engine_placement_1 <engine_placement_1.rst>`_: first placement of the
+  engine at full size.
+- `top_placement_1 <top_placement_1.rst>`_: first placement of the top
+  with the engines as macros.
+- `top_ir_grid_1 <top_ir_grid_1.rst>`_: grid-only static drop of the top
+  on the bump sites.
+- `bench_1 <bench_1.rst>`_: benches, coverage and mutants on the RTL.
