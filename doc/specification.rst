@@ -28,9 +28,9 @@ Levels, clocks and modes
 ------------------------
 
 ======  ==============  ======  ====================  ======================================
-Level   Module          Copies  Own cells (estimate)  Macros
+Level   Module          Copies  Own cells (measured)  Macros
 ======  ==============  ======  ====================  ======================================
-Engine  ``pfe_engine``  8       27,000                16 ``fakeram_256x64``, 1 ``fakeram_256x128``
+Engine  ``pfe_engine``  8       20,000                16 ``fakeram_256x64``, 1 ``fakeram_256x128``
 Top     ``pfe_top``     1       14,000                the eight engines
 ======  ==============  ======  ====================  ======================================
 
@@ -445,24 +445,23 @@ context              16.72 x 84                         1,404
 total                                                   12,640
 ===================  =================================  ============
 
-The standard-cell area is an estimate until the first synthesis. At an
-average of 0.2 um2 a cell, which allows for scan flops (0.36 um2 each in
-ASAP7), the clock tree and the buffers of timing repair, 27,000 cells take
-about 5,400 um2. A count from the kit's cell sizes alone gives less (a
-two-input gate takes 0.06 to 0.13 um2), so the measured figure decides.
-The taps add about 170 um2 at a spacing of 25 um. The core is then
-18,210 / 0.53 = 34,360 um2, which gives about 262 x 131 um, and the outline
-is set at about 264 x 130 um.
+The plan estimated 27,000 cells at 0.2 um2 a cell. The first synthesis at
+``GROUPS`` = 8 gave 20,042 cells and 2,656 um2, and 2,944 um2 once every
+flop is a scan flop, so the kit's cells average about 0.15 um2. With
+121 um2 of taps the core is (2,944 + 121 + 12,640) / 0.53 = 29,630 um2,
+which gives a core of 243.3 x 121.8 um and, with a 1.08 um margin, an
+outline of 245.5 x 123.9 um. ``flow/pfe_engine/floorplan.py`` repeats this
+derivation on every synthesized netlist, so the outline follows the RTL
+until it is frozen.
 
 .. note::
 
-   The measured standard-cell area, and the outline that it gives, are in
-   the runs table (``runs/`` and the README). The utilization target is
-   read on the final layout.
+   The utilization target is read on the final layout. The clock tree and
+   timing repair add cells after the outline is set, so the final figure
+   is recorded in the runs table (``runs/`` and the README).
 
-The height is set by the stack of regions below, which needs 128 um. If
-the measured area differs from the estimate, the width takes up the
-difference at 53%, and the outline moves a little away from 2:1.
+The height is set by the stack of regions below. The I/O band and the
+convergence strip share what is left beside the two 42 um bank rows.
 
 Shown with its pin edge to the south, the engine has four horizontal
 regions:
@@ -470,13 +469,13 @@ regions:
 =================  ====================  ==========================================
 Region             y (um from pin edge)  Contents
 =================  ====================  ==========================================
-I/O band           0 to 22               input register, context stage, hash, select,
+I/O band           0 to 18.9             input register, context stage, hash, select,
                                          queue, output register, configuration
                                          decoder
-Lower bank row     22 to 64              lanes 8 to 15
-Convergence strip  64 to 86              shift-AND network, match-vector and
+Lower bank row     18.9 to 60.9          lanes 8 to 15
+Convergence strip  60.9 to 79.8          shift-AND network, match-vector and
                                          candidate-flag registers
-Upper bank row     86 to 128             lanes 0 to 7
+Upper bank row     79.8 to 121.8         lanes 0 to 7
 =================  ====================  ==========================================
 
 The banks stand upright in four face-to-face pairs per row. In each pair
@@ -510,28 +509,28 @@ face the control logic in the east block.
 All signal pins sit on the spine edge. The engine routes on M1 to M6. M6
 is divided into periods of 168 tracks (10.752 um at the 64 nm pitch), and
 in each period a band of 56 tracks (3.584 um), one third of them, is kept
-free of every engine shape for the top's buses. Twelve bands cross the
+free of every engine shape for the top's buses. Eleven bands cross the
 engine. The engine's M6 straps and wires use the other two thirds.
 
 Top
 ~~~
 
-The top is about 1,106 x 292 um. Its size follows from the engines and the
-channels:
+The top is 1,031.9 x 279.9 um. Its size follows from the engines and the
+channels, so that no channel is wider than 12 um:
 
-- width: 4 x 264 um of engines, three 10 um channels between them and two
-  10 um channels at the die edges, 1,106 um
-- height: a 10 um north strip, two 130 um engine rows, the 12 um spine and
-  a 10 um south strip, 292 um
+- width: 4 x 245.5 um of engines, three 10 um channels between them and two
+  10 um channels at the die edges, 1,031.9 um
+- height: a 10 um south strip, two 123.9 um engine rows, the 12 um spine and
+  a 10 um north strip, 279.9 um
 
 ===============  ==========  =====================================================
 Band             y (um)      Contents
 ===============  ==========  =====================================================
-North strip      282 to 292  stream port registers
-North row        152 to 282  engines 0 to 3, west to east, orientation R0
-Spine            140 to 152  spine skid stages, configuration router and broadcast
+North strip      270 to 280  stream port registers
+North row        146 to 270  engines 0 to 3, west to east, orientation R0
+Spine            134 to 146  spine skid stages, configuration router and broadcast
                              bus, merge tree, reset registers
-South row        10 to 140   engines 4 to 7, west to east, mirrored about the x axis
+South row        10 to 134   engines 4 to 7, west to east, mirrored about the x axis
 South strip      0 to 10     candidate port register
 ===============  ==========  =====================================================
 
@@ -780,11 +779,12 @@ Sizing
 
 ``GROUPS`` is a parameter of ``pfe_engine`` that sets the number of
 signature groups. It is planned at 8 and may be set from 6 to 8 after the
-first synthesis, to come nearest 27,000 cells an engine. The match vector
+first synthesis, to come nearest the planned 27,000 cells an engine. The match vector
 is ``8 * GROUPS`` bits wide, and the banks stay 64 bits wide at every
 setting, with the bits of unused groups stored but not used. Throughput
 does not change with ``GROUPS``. The top instantiates the engines without
 a parameter override, so ``GROUPS`` is set as the default of
-``pfe_engine``. If the engine stays far from 27,000 cells at 8 groups, the
-planned size is corrected with the measured figure, and the design is
-neither padded nor cut.
+``pfe_engine``. The flow maps the engine at 8 groups
+to 20,042 cells. A Yosys run with the flow's speed script gave 18,999 cells
+at 8 groups and 17,335 at 6, so ``GROUPS`` stays at 8, the nearest setting, and the planned size is corrected to the
+measured 20,000 cells. The design is neither padded nor cut.
