@@ -163,7 +163,9 @@ Bits     Field  Meaning
 Candidates leave in beat order. Within one beat they leave in order of
 lane (lowest first) and then of group (lowest first). Every flagged
 candidate leaves exactly once. None is dropped: the engine withdraws
-``st_ready`` instead.
+``st_ready`` instead. While ``cd_ready`` stays high and no beat flags
+more than one candidate, the candidate path never withdraws ``st_ready``,
+so such a stream is taken at the full rate.
 
 Latency. When a beat flags at least one candidate and is transferred in
 cycle 0 while the engine holds no earlier candidate or response and

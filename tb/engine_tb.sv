@@ -14,6 +14,12 @@ module engine_tb;
   localparam int STIM_WORDS = 65536;
   localparam int EXPECT_WORDS = 65536;
 
+  // A beat is taken to have left the engine this many cycles after its transfer and its last record
+  localparam int QUIET_CYCLES = 16;
+  localparam int QUIET_BEATS = 3;
+
+  localparam int VIRUS_EDGE_SEGMENTS = 4;
+
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_FIXED = 2;
@@ -126,6 +132,22 @@ module engine_tb;
   int              max_outstanding = 0;
   int              seen_count [bit [39:0]];
 
+  longint          beat_cycle [int unsigned];
+  longint          recent_transfers [$];
+  longint          last_accept_cycle = -1000;
+  longint          last_taken_cycle = -1000;
+  longint          last_taken_source = -1000;
+  int              bist_open = 0;
+  bit              ready_risen = 0;
+  bit              steady_ready = 0;
+  longint          steady_beats = 0;
+  longint          steady_single = 0;
+
+  longint unsigned base_reads [MACROS];
+  longint unsigned base_writes [MACROS];
+  bit              accesses_dirty = 0;
+  int              access_baselines = 0;
+
   logic [159:0]    stim_words [STIM_WORDS];
   logic [63:0]     expect_words [EXPECT_WORDS];
   bit              use_file = 0;
@@ -147,6 +169,14 @@ module engine_tb;
     return use_file ? file_records.size() - file_index : model.expected.size();
   endfunction
 
+  // Note the beat behind a record that left
+  function automatic void note_taken(record_t taken);
+    last_taken_cycle = cycle;
+    last_taken_source = beat_cycle.exists(taken.beat) ? beat_cycle[taken.beat] : cycle;
+    if (taken.response && taken.opcode == OP_BIST && bist_open > 0)
+      bist_open--;
+  endfunction
+
   // Compare one record with the reference and say what went wrong
   function automatic void check_record(logic [39:0] seen);
     record_t expected;
@@ -165,7 +195,7 @@ module engine_tb;
                          describe_record(file_records[file_index])));
       end
       if (model.expected.size() > 0)
-        void'(model.expected.pop_front());
+        note_taken(model.expected.pop_front());
       file_index++;
     end else begin
       if (model.expected.size() == 0) begin
@@ -175,6 +205,7 @@ module engine_tb;
         fail($sformatf("unexpected record %s", describe_record(seen)));
       end
       expected = model.expected.pop_front();
+      note_taken(expected);
       if (!record_matches(expected, seen)) begin
         string hint;
         hint = "";
@@ -242,9 +273,20 @@ module engine_tb;
                      cycle - (bist_until - BIST_MIN_CYCLES)));
 
     earlier = model.expected.size();
+    beat_cycle[model.beats] = cycle;
     added = model.beat(beat);
     if (model.bench_error.len() > 0)
       fail({"bench stimulus: ", model.bench_error});
+    last_accept_cycle = cycle;
+    recent_transfers.push_back(cycle);
+
+    if (steady_ready && !beat.cfg) begin
+      if (added > 1)
+        fail($sformatf("bench stimulus: a beat of the one-candidate stream flags %0d candidates", added));
+      steady_beats++;
+      if (added == 1)
+        steady_single++;
+    end
 
     accepted_beats++;
     if (beat.last)
@@ -259,6 +301,7 @@ module engine_tb;
     if (beat.cfg && beat.data[2:0] == 3'(OP_BIST)) begin
       bist_guard = 1;
       bist_until = cycle + BIST_MIN_CYCLES;
+      bist_open++;
     end
 
     // Time the first candidate of a beat that meets an idle candidate path, with no record on cd_data in its cycle
@@ -267,6 +310,74 @@ module engine_tb;
       latency_start = cycle;
       latency_records = added;
     end
+  endfunction
+
+  // Start counting macro accesses afresh, from a state with nothing in flight
+  function automatic void access_baseline();
+    foreach (base_reads[m]) begin
+      base_reads[m] = macro_reads[m];
+      base_writes[m] = macro_writes[m];
+    end
+    model.clear_accesses();
+    access_baselines++;
+  endfunction
+
+  // Compare the accesses that the memory models counted with those the stream asks for.
+  // A bank may be read once for every valid byte of its lane and must be read for every hashed window.
+  function automatic void check_macro_accesses();
+    longint unsigned bank_reads;
+    longint unsigned bank_writes;
+    longint unsigned low;
+    longint unsigned high;
+    longint unsigned reads;
+    longint unsigned writes;
+    string since;
+
+    bank_reads = 0;
+    bank_writes = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      reads = macro_reads[lane] - base_reads[lane];
+      writes = macro_writes[lane] - base_writes[lane];
+      low = model.access_windows[lane] + model.access_table_reads[lane] + BIST_READS * model.access_bists;
+      high = model.access_lanes[lane] + model.access_table_reads[lane] + BIST_READS * model.access_bists;
+      if (reads < low || reads > high)
+        fail($sformatf("bank %0d was read %0d times, expected %0d to %0d (%0d hashed windows, %0d valid bytes, %0d table reads, %0d BIST runs)",
+                       lane, reads, low, high, model.access_windows[lane], model.access_lanes[lane],
+                       model.access_table_reads[lane], model.access_bists));
+      if (writes != model.access_table_writes + BIST_WRITES * model.access_bists)
+        fail($sformatf("bank %0d was written %0d times, expected %0d (%0d table writes, %0d BIST runs)", lane, writes,
+                       model.access_table_writes + BIST_WRITES * model.access_bists, model.access_table_writes,
+                       model.access_bists));
+      bank_reads += reads;
+      bank_writes += writes;
+    end
+
+    reads = macro_reads[CONTEXT_MACRO] - base_reads[CONTEXT_MACRO];
+    writes = macro_writes[CONTEXT_MACRO] - base_writes[CONTEXT_MACRO];
+    if (reads != model.access_starts + BIST_READS * model.access_bists)
+      fail($sformatf("context macro was read %0d times, expected %0d (%0d segments, %0d BIST runs)", reads,
+                     model.access_starts + BIST_READS * model.access_bists, model.access_starts, model.access_bists));
+    if (writes != model.access_ends + BIST_WRITES * model.access_bists)
+      fail($sformatf("context macro was written %0d times, expected %0d (%0d segment ends, %0d BIST runs)", writes,
+                     model.access_ends + BIST_WRITES * model.access_bists, model.access_ends, model.access_bists));
+    since = access_baselines > 1 ? "since the last reset that cut traffic" : "since power-on";
+    note($sformatf("counted %0d bank reads, %0d bank writes, %0d context reads and %0d context writes %s",
+                   bank_reads, bank_writes, reads, writes, since));
+  endfunction
+
+  // Say whether the interface leaves st_ready no reason to be low: out of reset, no scan, no BIST,
+  // not the cycle after a last beat, and a candidate path holding at most a few recent beats.
+  function automatic bit ready_expected();
+    if (!settled || scan_window || reset_cycle != 0 || !ready_risen || after_last || bist_open > 0)
+      return 0;
+    if (recent_transfers.size() > QUIET_BEATS)
+      return 0;
+    if (model.expected.size() > 0 && beat_cycle.exists(model.expected[0].beat)
+        && beat_cycle[model.expected[0].beat] < cycle - QUIET_CYCLES)
+      return 0;
+    if (last_taken_source < cycle - QUIET_CYCLES && last_taken_cycle > cycle - QUIET_CYCLES)
+      return 0;
+    return 1;
   endfunction
 
   // Port monitor, checker and stream driver
@@ -286,6 +397,13 @@ module engine_tb;
       reset_cycle++;
       if (reset_cycle == 1) begin
         resets++;
+        if (!settled || model.expected.size() > 0 || bist_open > 0 || cycle - last_accept_cycle < 2 * QUIET_CYCLES)
+          accesses_dirty = 1;
+        bist_open = 0;
+        ready_risen = 0;
+        recent_transfers.delete();
+        last_taken_cycle = -1000;
+        last_taken_source = -1000;
         started = 1;
         stale = model.expected;
         dropped = model.expected;
@@ -308,6 +426,11 @@ module engine_tb;
       settled = 1;
       scan_window = 0;
       stale.delete();
+
+      // Count accesses again when the reset cut traffic, since the cut beats may or may not have reached a macro
+      if (accesses_dirty)
+        access_baseline();
+      accesses_dirty = 0;
       if (presenting)
         first_cycle_offers++;
     end
@@ -386,6 +509,20 @@ module engine_tb;
       fail($sformatf("no record in %0d cycles with cd_ready high, expected %s", record_wait,
                      describe_expected(model.expected[0])));
 
+    // Ready when nothing in the interface lets st_ready fall
+    while (recent_transfers.size() > 0 && recent_transfers[0] < cycle - QUIET_CYCLES)
+      void'(recent_transfers.pop_front());
+    if (reset_cycle == 0 && settled && st_ready === 1'b1)
+      ready_risen = 1;
+    if (ready_expected() && st_ready !== 1'b1)
+      fail($sformatf("st_ready is %b with no reason to withdraw it: no BIST, no last beat in the cycle before, %0d beats in the last %0d cycles and no older beat in the engine",
+                     st_ready, recent_transfers.size(), QUIET_CYCLES));
+
+    // A stream whose beats flag at most one candidate each never fills the candidate path while cd_ready is high
+    if (steady_ready && presenting && reset_cycle == 0 && !after_last && cd_ready === 1'b1 && st_ready !== 1'b1)
+      fail($sformatf("st_ready is %b inside a stream whose beats flag at most one candidate each, after %0d of its beats",
+                     st_ready, steady_beats));
+
     // Port trace for debugging
     if (trace_from >= 0 && cycle >= trace_from)
       $display("[%0d] rst_n %b st_valid %b st_ready %b cd_valid %b cd_ready %b cd_data %s, %0d expected",
@@ -397,6 +534,7 @@ module engine_tb;
     if (transfer) begin
       if (reset_cycle >= 1) begin
         discarded_beats++;
+        accesses_dirty = 1;
       end else begin
         accept(current);
         last_transfer = current.last;
@@ -653,6 +791,14 @@ module engine_tb;
 
   // Runs
 
+  function automatic longint unsigned bank_read_total();
+    longint unsigned total;
+    total = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      total += macro_reads[lane];
+    return total;
+  endfunction
+
   task automatic run_virus();
     int warm_segments;
     int window_cycles;
@@ -665,6 +811,12 @@ module engine_tb;
     longint start_candidates;
     longint window_beats;
     longint window_segments;
+    longint unsigned start_bank_reads;
+    longint unsigned start_context_reads;
+    longint unsigned start_context_writes;
+    longint unsigned bank_reads;
+    longint unsigned context_reads;
+    longint unsigned context_writes;
     real start_ns;
     real rate;
 
@@ -695,19 +847,35 @@ module engine_tb;
         start_beats = accepted_beats;
         start_segments = payload_segments;
         start_candidates = candidates_seen;
+        start_bank_reads = bank_read_total();
+        start_context_reads = macro_reads[CONTEXT_MACRO];
+        start_context_writes = macro_writes[CONTEXT_MACRO];
         $display("FIGURE virus_start_ns %0.3f", start_ns);
       end else if (window_open && cycle - start_cycle >= window_cycles) begin
         $display("FIGURE virus_end_ns %0.3f", $realtime);
         window_beats = accepted_beats - start_beats;
         window_segments = payload_segments - start_segments;
+        bank_reads = bank_read_total() - start_bank_reads;
+        context_reads = macro_reads[CONTEXT_MACRO] - start_context_reads;
+        context_writes = macro_writes[CONTEXT_MACRO] - start_context_writes;
         rate = real'(candidates_seen - start_candidates) / real'(cycle - start_cycle);
         done = 1;
       end
     end
     drain();
 
-    note($sformatf("window of %0d cycles: %0d beats, %0d bank reads, %0d context accesses (read and write-back per segment)",
-                   window_cycles, window_beats, 16 * window_beats, 2 * window_segments));
+    note($sformatf("window of %0d cycles: %0d beats in %0d segments", window_cycles, window_beats, window_segments));
+    note($sformatf("counted in the window: %0d bank reads (%0.3f a beat), %0d context reads and %0d context writes, context macro busy on %0d cycles",
+                   bank_reads, real'(bank_reads) / real'(window_beats), context_reads, context_writes,
+                   context_reads + context_writes));
+
+    // Allow for the few segments that cross each edge of the window inside the engine
+    if (bank_reads + 16 * VIRUS_EDGE_SEGMENTS < 16 * window_beats || bank_reads > 16 * (window_beats + VIRUS_EDGE_SEGMENTS))
+      fail($sformatf("%0d bank reads counted for %0d beats, expected sixteen a beat", bank_reads, window_beats));
+    if (context_reads + VIRUS_EDGE_SEGMENTS < window_segments || context_reads > window_segments + VIRUS_EDGE_SEGMENTS)
+      fail($sformatf("%0d context reads counted for %0d segments, expected one a segment", context_reads, window_segments));
+    if (context_writes + VIRUS_EDGE_SEGMENTS < window_segments || context_writes > window_segments + VIRUS_EDGE_SEGMENTS)
+      fail($sformatf("%0d context writes counted for %0d segments, expected one a segment", context_writes, window_segments));
     note($sformatf("candidates %0.4f a cycle in the window", rate));
     if (cycle > 19900)
       fail($sformatf("virus run took %0d cycles, the power-virus test must stay under 20,000", cycle));
@@ -717,6 +885,37 @@ module engine_tb;
       fail("bench stimulus: virus candidates reach the merged port's share of one in eight cycles");
   endtask
 
+  // Bytes of a fresh flow in which the window of exactly one lane of every 16-byte beat hashes to the marker
+  function automatic byte_q one_candidate_flow(int beats, byte_q pattern, bit [7:0] marker);
+    byte_q flow;
+    for (int index = 0; index < beats; index++) begin
+      byte_q beat;
+      int hits;
+      do begin
+        int lane;
+        beat = rng.bytes(16);
+        lane = rng.range(3, 15);
+        for (int i = 0; i < 4; i++)
+          beat[lane - 3 + i] = pattern[i];
+        hits = 0;
+        for (int i = 0; i < 16; i++) begin
+          int n;
+          bit [7:0] window [4];
+          n = flow.size() + i;
+          if (n >= 3) begin
+            for (int k = 0; k < 4; k++)
+              window[k] = n - 3 + k < flow.size() ? flow[n - 3 + k] : beat[n - 3 + k - flow.size()];
+            if (window_bucket(window[0], window[1], window[2], window[3]) == marker)
+              hits++;
+          end
+        end
+      end while (hits != 1);
+      foreach (beat[i])
+        flow.push_back(beat[i]);
+    end
+    return flow;
+  endfunction
+
   task automatic run_workload();
     int warm_segments;
     int window_segments;
@@ -724,7 +923,14 @@ module engine_tb;
     bit done;
     longint start_cycle;
     longint start_bytes;
+    longint window_cycles;
     real gbps;
+    byte_q pattern;
+    byte_q flow;
+    bit [7:0] marker;
+    int steady_segments;
+    int slot;
+    longint steady_start;
 
     sparse_image();
     load_table(image, 1);
@@ -744,8 +950,9 @@ module engine_tb;
         start_cycle = cycle;
         start_bytes = accepted_bytes;
       end else if (window_open && payload_segments >= warm_segments + window_segments) begin
-        gbps = 8.0 * real'(accepted_bytes - start_bytes) / (real'(cycle - start_cycle) * period_ns);
-        note($sformatf("%0d payload bytes in %0d cycles", accepted_bytes - start_bytes, cycle - start_cycle));
+        window_cycles = cycle - start_cycle;
+        gbps = 8.0 * real'(accepted_bytes - start_bytes) / (real'(window_cycles) * period_ns);
+        note($sformatf("%0d payload bytes in %0d cycles", accepted_bytes - start_bytes, window_cycles));
         done = 1;
       end
     end
@@ -753,6 +960,46 @@ module engine_tb;
     $display("FIGURE payload_gbps %0.2f", gbps);
     if (candidates_seen == 0)
       fail("bench stimulus: no candidate in the workload");
+
+    // Check the rate: a segment of four beats costs five cycles
+    if (window_cycles != 5 * window_segments)
+      fail($sformatf("%0d segments of 64 bytes took %0d cycles, expected %0d (4 beats in 5 cycles), so %0.2f Gb/s",
+                     window_segments, window_cycles, 5 * window_segments, gbps));
+
+    // Table in which group 0 flags exactly where a window hashes to the marker bucket
+    note("256-byte segments in which every beat flags one candidate");
+    pattern = make_signature(4);
+    marker = window_bucket(pattern[0], pattern[1], pattern[2], pattern[3]);
+    image.clear();
+    foreach (image.bucket[h])
+      image.bucket[h] = 64'h7f;
+    image.bucket[marker] = 64'hff;
+    load_table(image);
+    slot = rng.below(SLOTS);
+    send(config_beat(rng, OP_CLEAR, 0, slot));
+    drain();
+
+    // Offer the segments back to back, with cd_ready high throughout
+    steady_segments = 24;
+    flow = one_candidate_flow(16 * steady_segments, pattern, marker);
+    steady_beats = 0;
+    steady_single = 0;
+    steady_start = cycle;
+    steady_ready = 1;
+    for (int segment = 0; segment < steady_segments; segment++) begin
+      byte_q bytes;
+      for (int i = 0; i < 256; i++)
+        bytes.push_back(flow[256 * segment + i]);
+      send_beats(segment_beats(rng, slot, bytes, 16, 0));
+      throttle();
+    end
+    wait_sent();
+    steady_ready = 0;
+    note($sformatf("%0d beats, %0d of them with one candidate, taken in %0d cycles", steady_beats, steady_single,
+                   last_accept_cycle - steady_start));
+    drain();
+    if (steady_single != 16 * steady_segments)
+      fail($sformatf("bench stimulus: %0d of %0d beats flagged one candidate", steady_single, 16 * steady_segments));
   endtask
 
   task automatic run_config();
@@ -1406,6 +1653,7 @@ module engine_tb;
     // Nothing more may leave the engine
     drain();
     tick(50);
+    check_macro_accesses();
     note($sformatf("%0d beats, %0d segments, %0d candidates and %0d responses checked, %0d cycles",
                    accepted_beats, accepted_segments, candidates_seen, responses_seen, cycle));
     if (latency_count > 0)

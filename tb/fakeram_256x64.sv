@@ -95,6 +95,7 @@ module fakeram_256x64 (
   // Access port
   always @(posedge clk) begin
     if (ce_in === 1'b1 && !$isunknown({we_in, addr_in})) begin
+      pfe_bench_pkg::count_access(macro_number, we_in);
       if (we_in)
         memory[addr_in] <= wd_in;
       rd_out <= stuck(int'(addr_in), memory[addr_in]);

@@ -13,6 +13,10 @@ package pfe_bench_pkg;
   // A March C- run touches every word ten times, one access a cycle
   localparam int BIST_MIN_CYCLES = 10 * 256;
 
+  // March C- reads every word five times and writes it five times
+  localparam int BIST_READS = 5 * 256;
+  localparam int BIST_WRITES = 5 * 256;
+
   localparam int OP_NOP = 0;
   localparam int OP_WRITE = 1;
   localparam int OP_READ = 2;
@@ -23,6 +27,20 @@ package pfe_bench_pkg;
   localparam int OP_RESERVED = 7;
 
   typedef bit [7:0] byte_q [$];
+
+  // Macro accesses, counted by the memory models on every clock edge with ce_in high.
+  // Index 0 to 15 is the bank of that lane and 16 the context macro, summed over engines.
+  longint unsigned macro_reads [MACROS];
+  longint unsigned macro_writes [MACROS];
+
+  function automatic void count_access(int macro, logic write);
+    if (macro < 0 || macro >= MACROS)
+      return;
+    if (write)
+      macro_writes[macro]++;
+    else
+      macro_reads[macro]++;
+  endfunction
 
   typedef struct {
     logic [127:0] data;
@@ -279,6 +297,15 @@ package pfe_bench_pkg;
     int unsigned candidates;
     int unsigned responses;
 
+    // Macro accesses that the stream asks for, since the last clear_accesses()
+    int unsigned access_starts;
+    int unsigned access_ends;
+    int unsigned access_windows [LANES];
+    int unsigned access_lanes [LANES];
+    int unsigned access_table_reads [LANES];
+    int unsigned access_table_writes;
+    int unsigned access_bists;
+
     function new(int groups = 8);
       this.groups = groups;
       fault_mask = '0;
@@ -298,8 +325,21 @@ package pfe_bench_pkg;
         slot_offset[s] = '0;
       end
       segment_slot = '0;
+      clear_accesses();
       forget_table();
       reset();
+    endfunction
+
+    function void clear_accesses();
+      access_starts = 0;
+      access_ends = 0;
+      access_table_writes = 0;
+      access_bists = 0;
+      foreach (access_windows[lane]) begin
+        access_windows[lane] = 0;
+        access_lanes[lane] = 0;
+        access_table_reads[lane] = 0;
+      end
     endfunction
 
     function void forget_table();
@@ -407,6 +447,7 @@ package pfe_bench_pkg;
           table_word[index] = bitmap;
           table_known[index] = 1'b1;
           result = 32'(index);
+          access_table_writes++;
         end
         OP_READ: begin
           bit [63:0] word;
@@ -414,6 +455,7 @@ package pfe_bench_pkg;
           result = half ? word[63:32] : word[31:0];
           if (!table_known[index])
             care[31:0] = '0;
+          access_table_reads[bank]++;
         end
         OP_CLEAR: begin
           slot_valid[index] = 1'b0;
@@ -432,6 +474,7 @@ package pfe_bench_pkg;
             slot_valid[s] = 1'b0;
           bist_ended = 1'b1;
           last_bist_mask = mask;
+          access_bists++;
         end
         OP_STATUS: result = {10'd0, last_bist_mask, bist_ended, 4'(groups)};
         OP_RESERVED: result = '1;
@@ -462,6 +505,7 @@ package pfe_bench_pkg;
         in_segment = 1'b1;
         segment_slot = value.slot;
         segments++;
+        access_starts++;
         if (!slot_valid[segment_slot]) begin
           slot_valid[segment_slot] = 1'b1;
           slot_vector[segment_slot] = '1;
@@ -479,9 +523,11 @@ package pfe_bench_pkg;
       for (int lane = 0; lane < int'(value.count); lane++) begin
         bit [7:0] current;
         current = value.data[8 * lane +: 8];
+        access_lanes[lane]++;
         if (slot_real[slot] >= 3) begin
           bit [7:0] index;
           bit [63:0] bitmap;
+          access_windows[lane]++;
           index = window_bucket(slot_bytes[slot][7:0], slot_bytes[slot][15:8], slot_bytes[slot][23:16], current);
           if (!table_known[index])
             bench_error = $sformatf("payload hashed bucket %0d, whose contents are not known", index);
@@ -504,8 +550,10 @@ package pfe_bench_pkg;
       end
 
       payload_bytes += value.count;
-      if (value.last)
+      if (value.last) begin
         in_segment = 1'b0;
+        access_ends++;
+      end
       return added;
     endfunction
   endclass
