@@ -10,6 +10,7 @@ all: engine-place top-place
 
 include flow/pfe_engine.mk
 include flow/pfe_top.mk
+include scripts/checks.mk
 
 # Continuous integration, the README's test command
 ci:
