@@ -38,6 +38,12 @@ set_load 10 [all_outputs]
 # and capture; the flow leaves it free so that shift paths get hold repair.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+} else {
+  # Give scan_en ten cycles for setup in the flow, because it is static in
+  # func and changes only in shift at 10 ns. Hold stays at the launch edge.
+  # Sign-off holds scan_en by case analysis and never reads this branch.
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
 }
 
 # Port budgets count from the mean clock arrival at the registers

@@ -21,6 +21,7 @@ export ADDITIONAL_LIBS = $(ENGINE_LIB)
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Floorplan: die, engine slots and pins come from floorplan.py
 -include $(TOP_BUILD)/gen/floorplan.mk
@@ -31,6 +32,11 @@ export IO_PLACER_H = M4 M6
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
+
+# Scan: every flop is swapped for its scan twin in the floorplan
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/common/scan_swap.tcl
+
+# Power grid and bumps
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/bumps.tcl
 

@@ -69,6 +69,6 @@ module pfe_stream_north
   assign head_ready = head_broadcast ? broadcast_release : own_ready;
 
   // Pass the fields that an engine reads
-  assign broadcast_fields = {head_beat[127:64], head_beat[28:16], head_beat[11:8], head_beat[2:0]};
+  assign broadcast_fields = config_fields(head_beat);
 
 endmodule

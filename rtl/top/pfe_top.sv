@@ -36,6 +36,7 @@ module pfe_top
   logic                                      reset_pin_n;
   logic                                      reset_centre_n;
   logic [COLUMNS-1:0]                        reset_column_n;
+  logic [1:0]                                reset_release_n;
   logic                                      reset_north_n;
 
   logic [PORTS-1:0][BEAT_WIDTH-1:0]          port_beat;
@@ -46,7 +47,7 @@ module pfe_top
   logic [PORTS-1:0][CONFIG_FIELDS_WIDTH-1:0] broadcast_fields;
   logic [PORTS-1:0]                          broadcast_release;
   logic                                      broadcast_launch;
-  logic [BEAT_WIDTH-1:0]                     broadcast_beat;
+  logic [CONFIG_FIELDS_WIDTH-1:0]            broadcast_bus;
   logic [PORTS-1:0]                          broadcast_pending;
 
   logic [PORTS-1:0]                          engine_valid;
@@ -71,9 +72,7 @@ module pfe_top
 
   // Carry the reset to the engines
   // rst_n is registered at its pin, at the spine centre and next to each
-  // column. The north port registers stay in reset until the centre copy
-  // has risen as well, so no st_ready rises before the engines are out of
-  // reset.
+  // column.
   always_ff @(posedge clk) begin
     reset_pin_n <= rst_n;
     reset_centre_n <= reset_pin_n;
@@ -89,7 +88,16 @@ module pfe_top
     end
   end
 
-  assign reset_north_n = reset_pin_n & reset_centre_n;
+  // Release the north port registers with the engines
+  // They enter reset from the pin copy but leave it at the same edge as
+  // the engines' flops, two registers behind the column copies, so no
+  // st_ready rises before every engine is out of reset.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_release_n <= {reset_release_n[0], reset_centre_n};
+  end
+
+  assign reset_north_n = reset_pin_n & reset_release_n[1];
 
   // Register each stream port at its pins and next to its engine
   for (genvar port = 0; port < PORTS; port++) begin : g_port
@@ -125,7 +133,7 @@ module pfe_top
       .own_ready         (own_ready[port]),
       .own_beat          (head_beat[port]),
       .broadcast_launch  (broadcast_launch),
-      .broadcast_beat    (broadcast_beat),
+      .broadcast_fields  (broadcast_bus),
       .broadcast_pending (broadcast_pending[port]),
       .engine_valid      (engine_valid[port]),
       .engine_ready      (engine_ready[port]),
@@ -142,7 +150,7 @@ module pfe_top
     .request_fields    (broadcast_fields),
     .release_port      (broadcast_release),
     .broadcast_launch  (broadcast_launch),
-    .broadcast_beat    (broadcast_beat),
+    .broadcast_fields  (broadcast_bus),
     .broadcast_pending (broadcast_pending)
   );
 
