@@ -306,6 +306,11 @@ low until the last engine has left reset. After that the first beat
 offered is accepted as soon as ``st_ready`` rises and is processed
 normally.
 
+Counting the first clock edge that samples ``rst_n`` high as edge 1, the
+engine's ``st_ready`` rises after edge 2. At the top the north registers
+leave reset at the same edge as the engines, after edge 5, so the top's
+``st_ready`` and the engines' rise together.
+
 Minimum length
 ~~~~~~~~~~~~~~
 

@@ -2,3 +2,4 @@ run,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,cell area (um2),c
 engine_placement_1,detailed place,+116.6,0,,,,2984,a37a49e
 top_placement_1,detailed place,-427.3,-25675,,,,,a37a49e
 top_ir_grid_1,floorplan grid,,,,,,,a37a49e
+top_placement_2,detailed place,+84.6,0,+19.6 (ideal clocks),,,3693,142c092

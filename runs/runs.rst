@@ -21,3 +21,5 @@ Records
 - `top_ir_grid_1 <top_ir_grid_1.rst>`_: grid-only static drop of the top
   on the bump sites.
 - `bench_1 <bench_1.rst>`_: benches, coverage and mutants on the RTL.
+- `top_placement_2 <top_placement_2.rst>`_: the top after the router was
+  pipelined.

@@ -19,7 +19,7 @@ full `signoff` run yet.
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Engine setup slack, SS 0.63 V 100 C, 5% OCV | >= 0 ps | +116.6 ps after placement, ideal clocks (estimate) | engine_placement_1 | a37a49e |
-| Top setup slack, same corner | >= 0 ps | -427.3 ps after placement (open) | top_placement_1 | a37a49e |
+| Top setup slack, same corner | >= 0 ps | +84.6 ps after placement, ideal clocks (estimate) | top_placement_2 | 142c092 |
 | Hold at SS and FF | >= 0 ps | not measured yet | | |
 | Engine throughput, 64-byte segments | >= 100 Gb/s | 102.4 Gb/s | bench_1 | 480171a |
 | Top throughput, eight ports | >= 800 Gb/s | 819.2 Gb/s | bench_1 | 480171a |
@@ -41,13 +41,11 @@ typical-only timing, so they are estimates. Runs are described in
 Closed: the specification, interface guide and review table; the Python
 reference model and its directed cases; full-size RTL of both levels; both
 benches pass every run on the RTL, with mutants and coverage above their
-bars; the engine is placed at the slow corner within its slack target;
-the top is floorplanned and placed with the engines as macros.
+bars; both levels are placed at the slow corner with positive slack,
+the top with the engines as macros.
 
 Open:
 
-- The top's placed timing misses by 427 ps on the broadcast router's
-  arbitration path (top_placement_1).
 - The top's static drop reads 3.8% per rail when each engine's current is
   lumped on its pins, against a share of 2.0% (top_ir_grid_1).
 - Surviving mutants still need better tests (bench_1).
