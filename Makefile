@@ -4,7 +4,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all ci model-test cases bench bench-engine bench-top mutants check-engine-floorplan signoff
+.PHONY: all ci model-test cases bench bench-engine bench-top mutants check-engine-floorplan check-engine-placed check-engine-placed-demo signoff
 
 all: engine-place top-place
 
@@ -39,3 +39,11 @@ mutants:
 
 # Floorplan and scan targets of the placed engine
 check-engine-floorplan: engine-check
+
+# Placement legality and supply connections of the placed engine
+check-engine-placed: engine-place
+	CHECK_ODB=build/pfe_engine/placed.odb openroad -exit -no_init -threads 2 flow/common/check_placed.tcl
+
+# The same check on a broken copy, which must fail there
+check-engine-placed-demo: engine-place
+	tests/check_placed_bad.sh build/pfe_engine/placed.odb

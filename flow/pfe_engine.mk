@@ -15,14 +15,29 @@ ENGINE_DONT_USE_SYNTH = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 ENGINE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICGx*DC*
 
 ENGINE_FILES ?= $(ENGINE_REPO)/rtl/engine/files.txt
+ENGINE_CORES ?= 6
 ENGINE_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(ENGINE_CONFIG) WORK_HOME=$(ENGINE_WORK) ENGINE_FILES=$(ENGINE_FILES) NUM_CORES=8
+	DESIGN_CONFIG=$(ENGINE_CONFIG) WORK_HOME=$(ENGINE_WORK) ENGINE_FILES=$(ENGINE_FILES) NUM_CORES=$(ENGINE_CORES)
+
+# From the clock tree on, the flow reads layout.mk, which adds its settings to
+# config.mk, so the earlier stages keep their inputs.
+ENGINE_LAYOUT_CONFIG = $(ENGINE_REPO)/flow/pfe_engine/layout.mk
+ENGINE_ORFS_LAYOUT = $(ENGINE_ORFS) DESIGN_CONFIG=$(ENGINE_LAYOUT_CONFIG) DONT_USE_CELLS="$(ENGINE_DONT_USE)"
 
 ENGINE_RTL = $(addprefix $(ENGINE_REPO)/,$(shell grep -v '^\s*\(\#\|$$\)' $(ENGINE_FILES) 2>/dev/null))
 ENGINE_SYNTH_INPUTS = $(ENGINE_FILES) $(ENGINE_RTL) $(ENGINE_CONFIG) $(ENGINE_REPO)/constraints/pfe_engine.sdc
 ENGINE_FLOORPLAN_INPUTS = $(ENGINE_WORK)/synth.stamp $(ENGINE_REPO)/flow/pfe_engine/floorplan.py \
 	$(ENGINE_REPO)/flow/pfe_engine/pdn.tcl $(ENGINE_REPO)/flow/common/scan_swap.tcl
-ENGINE_PLACE_INPUTS = $(ENGINE_WORK)/floorplan.stamp $(ENGINE_REPO)/flow/common/scan_stitch.tcl
+ENGINE_PLACE_INPUTS = $(ENGINE_WORK)/floorplan.stamp $(ENGINE_REPO)/flow/common/scan_stitch.tcl \
+	$(ENGINE_REPO)/flow/common/connect_supplies.tcl
+ENGINE_CTS_INPUTS = $(ENGINE_WORK)/place.stamp $(ENGINE_CONFIG) $(ENGINE_LAYOUT_CONFIG) \
+	$(ENGINE_REPO)/constraints/pfe_engine.sdc \
+	$(addprefix $(ENGINE_REPO)/flow/pfe_engine/,parasitics.tcl cts_pre.tcl cts_post.tcl stage_report.tcl)
+ENGINE_ROUTE_INPUTS = $(ENGINE_WORK)/cts.stamp $(ENGINE_REPO)/flow/pfe_engine/global_route_report.tcl
+ENGINE_FINAL_INPUTS = $(ENGINE_WORK)/route.stamp $(ENGINE_REPO)/flow/pfe_engine/final_report.tcl
+ENGINE_VIEWS_INPUTS = $(ENGINE_WORK)/final.stamp $(ENGINE_REPO)/constraints/pfe_engine.sdc \
+	$(ENGINE_REPO)/flow/pfe_engine/views.tcl $(ENGINE_REPO)/flow/pfe_engine/open_bands.py
+ENGINE_VIEWS = $(ENGINE_WORK)/views
 
 # Hash the contents of a stage's inputs and the settings given here: $(call engine_hash,FILES)
 ENGINE_SETTINGS = $(FLOW_HOME) $(ENGINE_DONT_USE_SYNTH) $(ENGINE_DONT_USE)
@@ -42,7 +57,8 @@ define engine_stage
 	test -f $(ENGINE_WORK)/$(1).stamp
 endef
 
-.PHONY: engine-synth engine-floorplan engine-place engine-timing engine-picture engine-abstract engine-check engine-check-demo
+.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-route engine-final engine-views \
+	engine-timing engine-picture engine-abstract engine-check engine-check-demo
 
 engine-synth:
 	@test -f $(ENGINE_FILES) || { echo "engine-synth: $(ENGINE_FILES) is missing"; exit 1; }
@@ -65,13 +81,49 @@ engine-place: engine-floorplan
 	  $(ENGINE_ORFS) DONT_USE_CELLS="$(ENGINE_DONT_USE)" do-place)
 	@cp -p $(ENGINE_RESULTS)/3_place.odb $(ENGINE_WORK)/placed.odb
 
+engine-cts: engine-place
+	$(call engine_stage,cts,$(ENGINE_CTS_INPUTS),\
+	  $(ENGINE_ORFS_LAYOUT) clean_cts && \
+	  $(ENGINE_ORFS_LAYOUT) do-cts)
+	@grep -h '^engine_report:' $(ENGINE_WORK)/logs/asap7/pfe_engine/base/4_1_cts.log
+
+engine-route: engine-cts
+	$(call engine_stage,route,$(ENGINE_ROUTE_INPUTS),\
+	  $(ENGINE_ORFS_LAYOUT) clean_route && \
+	  $(ENGINE_ORFS_LAYOUT) do-route)
+	@grep -h '^engine_report:' $(ENGINE_WORK)/logs/asap7/pfe_engine/base/5_1_grt.log
+
+engine-final: engine-route
+	$(call engine_stage,final,$(ENGINE_FINAL_INPUTS),\
+	  $(ENGINE_ORFS_LAYOUT) clean_finish && \
+	  $(ENGINE_ORFS_LAYOUT) do-final && \
+	  $(ENGINE_ORFS_LAYOUT) do-gds)
+	@grep -h '^engine_report:' $(ENGINE_WORK)/logs/asap7/pfe_engine/base/6_report.log
+
+# Hand-off views of the final engine: abstract with the M6 bands open, one
+# Liberty view a corner, netlist, parasitics and constraints
+engine-views: engine-final
+	$(call engine_stage,views,$(ENGINE_VIEWS_INPUTS),\
+	  rm -rf $(ENGINE_VIEWS) && mkdir -p $(ENGINE_VIEWS) && \
+	  cd $(ENGINE_REPO) && for corner in slow typical fast; do \
+	    ENGINE_ODB=$(ENGINE_RESULTS)/6_final.odb ENGINE_SPEF=$(ENGINE_RESULTS)/6_final.spef \
+	    ENGINE_VIEWS=$(ENGINE_VIEWS) ENGINE_CORNER=$$corner \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(ENGINE_CORES) flow/pfe_engine/views.tcl \
+	    > $(ENGINE_VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(ENGINE_VIEWS)/views_$$corner.log; exit 1; }; \
+	    grep '^views:' $(ENGINE_VIEWS)/views_$$corner.log; \
+	  done && \
+	  $(PYTHON_EXE) $(ENGINE_REPO)/flow/pfe_engine/open_bands.py $(ENGINE_VIEWS)/pfe_engine.lef && \
+	  cp $(ENGINE_RESULTS)/6_final.v $(ENGINE_VIEWS)/pfe_engine.v && \
+	  cp $(ENGINE_RESULTS)/6_final.spef $(ENGINE_VIEWS)/pfe_engine.spef && \
+	  cp $(ENGINE_REPO)/constraints/pfe_engine.sdc $(ENGINE_VIEWS)/pfe_engine.sdc)
+
 # Placed timing at the slow corner
 engine-timing: engine-place
 	@mkdir -p $(ENGINE_WORK)/timing
 	cd $(ENGINE_REPO) && for stage in global_place:3_3_place_gp.odb placed:3_place.odb; do \
 	  ENGINE_RESULTS=$(ENGINE_RESULTS) ENGINE_REPORTS=$(ENGINE_WORK)/timing \
 	  ENGINE_STAGE=$${stage%%:*} ENGINE_ODB=$${stage##*:} \
-	  $(OPENROAD_EXE) -exit -no_init -threads 8 flow/pfe_engine/report_timing.tcl \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(ENGINE_CORES) flow/pfe_engine/report_timing.tcl \
 	  > $(ENGINE_WORK)/timing/$${stage%%:*}.log 2>&1 || { tail -20 $(ENGINE_WORK)/timing/$${stage%%:*}.log; exit 1; }; \
 	  grep '^report_timing:' $(ENGINE_WORK)/timing/$${stage%%:*}.log; \
 	done
@@ -85,7 +137,7 @@ engine-picture: engine-place
 engine-abstract: engine-place
 	cd $(ENGINE_REPO) && for corner in slow fast; do \
 	  ENGINE_ODB=$(ENGINE_WORK)/placed.odb ENGINE_ABSTRACT=$(ENGINE_WORK)/abstract ENGINE_CORNER=$$corner \
-	  $(OPENROAD_EXE) -exit -no_init -threads 8 flow/pfe_engine/abstract.tcl \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(ENGINE_CORES) flow/pfe_engine/abstract.tcl \
 	  > $(ENGINE_WORK)/abstract_$$corner.log 2>&1 || { tail -20 $(ENGINE_WORK)/abstract_$$corner.log; exit 1; }; \
 	  grep '^abstract:' $(ENGINE_WORK)/abstract_$$corner.log; \
 	done

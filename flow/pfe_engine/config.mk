@@ -58,6 +58,7 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_ROOT)/flow/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(ENGINE_ROOT)/flow/common/connect_supplies.tcl
 
 # Reports
 export SKIP_REPORT_METRICS = 1

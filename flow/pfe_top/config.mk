@@ -42,6 +42,7 @@ export POST_PDN_TCL = $(TOP_FLOW)/bumps.tcl
 
 # Placement
 export PLACE_DENSITY = 0.45
+export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/common/connect_supplies.tcl
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # Routing: M8 and M9 carry only power

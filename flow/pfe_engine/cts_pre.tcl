@@ -1,0 +1,21 @@
+# Clock tree preparation
+
+# Take the macro clock pins off the clock net
+# The tree builder would give the seventeen macros a tree of their own and
+# balance it only coarsely against the registers. The post-tree hook hangs
+# each pin on the register tree instead.
+set block [ord::get_db_block]
+set count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  $pin disconnect
+  incr count
+}
+puts "cts_pre: $count macro clock pins taken off the tree"
