@@ -21,5 +21,7 @@ Records
 - `top_ir_grid_1 <top_ir_grid_1.rst>`_: grid-only static drop of the top
   on the bump sites.
 - `bench_1 <bench_1.rst>`_: benches, coverage and mutants on the RTL.
+- `engine_cts_1 <engine_cts_1.rst>`_: first clock tree and global route of
+  the engine, not converged.
 - `top_placement_2 <top_placement_2.rst>`_: the top after the router was
   pipelined.
