@@ -33,7 +33,7 @@ ENGINE_PLACE_INPUTS = $(ENGINE_WORK)/floorplan.stamp $(ENGINE_REPO)/flow/common/
 ENGINE_CTS_INPUTS = $(ENGINE_WORK)/place.stamp $(ENGINE_CONFIG) $(ENGINE_LAYOUT_CONFIG) \
 	$(ENGINE_REPO)/constraints/pfe_engine.sdc \
 	$(addprefix $(ENGINE_REPO)/flow/pfe_engine/,parasitics.tcl cts_pre.tcl cts_post.tcl stage_report.tcl)
-ENGINE_ROUTE_INPUTS = $(ENGINE_WORK)/cts.stamp $(ENGINE_REPO)/flow/pfe_engine/global_route_report.tcl
+ENGINE_ROUTE_INPUTS = $(ENGINE_WORK)/cts.stamp $(ENGINE_LAYOUT_CONFIG) $(ENGINE_REPO)/flow/pfe_engine/global_route_report.tcl
 ENGINE_FINAL_INPUTS = $(ENGINE_WORK)/route.stamp $(ENGINE_REPO)/flow/pfe_engine/final_report.tcl
 ENGINE_VIEWS_INPUTS = $(ENGINE_WORK)/final.stamp $(ENGINE_REPO)/constraints/pfe_engine.sdc \
 	$(ENGINE_REPO)/flow/pfe_engine/views.tcl $(ENGINE_REPO)/flow/pfe_engine/open_bands.py

@@ -23,5 +23,7 @@ Records
 - `bench_1 <bench_1.rst>`_: benches, coverage and mutants on the RTL.
 - `engine_cts_1 <engine_cts_1.rst>`_: first clock tree and global route of
   the engine, not converged.
+- `engine_cts_2 <engine_cts_2.rst>`_: second clock tree; skew met at the
+  tree, lost at global route.
 - `top_placement_2 <top_placement_2.rst>`_: the top after the router was
   pipelined.

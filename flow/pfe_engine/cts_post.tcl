@@ -74,6 +74,104 @@ proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Split the wide leaf nets
+# Global routing keeps only the upper clock nets on M4 to M6 and routes the
+# leaf nets on M2 and M3, where a leaf net that spans 40 um detours and its
+# registers arrive up to 100 ps late. Each leaf net wider than 20 um is
+# therefore split in two along its longer side, with a copy of its buffer,
+# and every leaf buffer stands in the middle of its registers. Dummy loads
+# move along with the buffer.
+proc leaf_loads {inst} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set registers {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$load getMaster] getName]] && [[$load getFirstOutput] getNet] eq "NULL"} {
+      lappend dummies $load
+    } elseif {[string match SDF* [[$load getMaster] getName]]} {
+      lappend registers $iterm
+    } else {
+      return {}
+    }
+  }
+  return [list $registers $dummies]
+}
+
+proc median {values} {
+  return [lindex [lsort -integer $values] [expr {[llength $values] / 2}]]
+}
+
+proc place_leaf {inst registers dummies} {
+  set xs {}
+  set ys {}
+  foreach iterm $registers {
+    lassign [centre [$iterm getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set master [$inst getMaster]
+  set x [expr {[median $xs] - [$master getWidth] / 2}]
+  set y [expr {[median $ys] - [$master getHeight] / 2}]
+  $inst setLocation $x $y
+  foreach load $dummies {
+    $load setLocation $x $y
+  }
+}
+
+set queue [clock_buffers [$block findNet clk] 1]
+set split 0
+set recentred 0
+while {[llength $queue]} {
+  set inst [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set loads [leaf_loads $inst]
+  if {![llength $loads] || [llength [lindex $loads 0]] < 2} {
+    continue
+  }
+  lassign $loads registers dummies
+  set xs {}
+  set ys {}
+  foreach iterm $registers {
+    lassign [centre [$iterm getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) > 20 * $dbu && [llength $registers] >= 4} {
+    set index [expr {$width > $height ? 0 : 1}]
+    set order [lsort -integer -index 1 [lmap iterm $registers {list $iterm [lindex [centre [$iterm getBBox]] $index]}]]
+    set half [expr {[llength $order] / 2}]
+    set copy [odb::dbInst_create $block [$inst getMaster] "clkbuf_split_$split"]
+    set net [odb::dbNet_create $block "clknet_split_$split"]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    set moved {}
+    foreach pair [lrange $order $half end] {
+      set iterm [lindex $pair 0]
+      $iterm disconnect
+      $iterm connect $net
+      lappend moved $iterm
+    }
+    $copy setPlacementStatus PLACED
+    place_leaf $copy $moved {}
+    lappend queue $inst $copy
+    incr split
+    continue
+  }
+  place_leaf $inst $registers $dummies
+  incr recentred
+}
+puts "cts_post: split $split wide leaf nets, $recentred leaf buffers placed in the middle of their registers"
+
 # Find the convergence strip between the bank rows
 set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
 set strip_low 0
@@ -215,30 +313,10 @@ proc clock_taps {block} {
   return $taps
 }
 
-# Move a buffer's input to the tap whose arrival is nearest the target
-proc retap {block inst target} {
-  set below [clock_buffers [[$inst findITerm Y] getNet] 1]
-  set best ""
-  foreach tap [clock_taps $block] {
-    lassign $tap driver time
-    if {$driver eq $inst || $driver in $below} {
-      continue
-    }
-    if {$best eq "" || abs($time - $target) < abs($best_time - $target)} {
-      set best $driver
-      set best_time $time
-    }
-  }
-  set input [$inst findITerm A]
-  $input disconnect
-  $input connect [[$best findITerm Y] getNet]
-  return [list [$best getName] $best_time]
-}
-
 # Balance the ungated registers against the gated ones
-# The tree builder delays the ungated registers to match the clock gates'
-# insertion delay and overshoots. Their subtree is moved to an earlier point
-# of its own delay chain.
+# The tree builder delays the ungated registers with a chain of buffers to
+# match the clock gates' insertion delay and can overshoot. Their subtree is
+# then moved to an earlier point of that chain.
 lassign [register_groups] groups means
 set mean [dict get $means slow]
 puts "cts_post: [dict size $groups] register groups, mean $mean ps"
@@ -253,18 +331,37 @@ foreach inst [clock_buffers [$block findNet clk] 0] {
   lassign [sink_counts [[$inst findITerm Y] getNet]] registers gates
   if {$registers == [llength $ungated] && $gates == 0} {
     set time [dict get [arrival [$inst getName]/Y] slow]
-    if {$root eq "" || $time < $root_time} {
-      set root [$inst getName]
+    if {$root eq "" || $time > $root_time} {
+      set root $inst
       set root_time $time
     }
   }
 }
 if {$root ne "" && $shift < -15} {
-  set root_inst [$block findInst $root]
-  set input_time [dict get [arrival $root/A] slow]
-  lassign [retap $block $root_inst [expr {$input_time + $shift}]] tap tap_time
-  puts [format "cts_post: ungated registers %.0f ps after the mean, so %s now taps %s at %.0f ps" \
-    [expr {-$shift}] $root $tap $tap_time]
+  set input_time [dict get [arrival [$root getName]/A] slow]
+  set wanted [expr {$input_time + $shift}]
+  set best ""
+  set best_time $input_time
+  set driver [[[$root findITerm A] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    set upstream [$driver getInst]
+    set driver [[[$upstream findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set time [dict get [arrival [[$driver getInst] getName]/Y] slow]
+    if {abs($time - $wanted) < abs($best_time - $wanted)} {
+      set best $driver
+      set best_time $time
+    }
+  }
+  if {$best ne ""} {
+    set input [$root findITerm A]
+    $input disconnect
+    $input connect [$best getNet]
+    puts [format "cts_post: ungated registers %.0f ps after the mean, so %s now taps %s at %.0f ps" \
+      [expr {-$shift}] [$root getName] [[$best getInst] getName] $best_time]
+  }
 }
 
 # Delay the clock gates whose registers are early
@@ -309,47 +406,154 @@ dict for {gate times} $groups {
 }
 estimate_parasitics -placement
 
-# Hang each macro clock pin on the ungated tree
-# Each macro gets its own buffer beside its clock pin, fed from the point of
-# the ungated tree that clocks it about 50 ps before the mean register
-# arrival. That keeps the macros' 50 ps input hold without delay cells and
-# leaves the setup of their inputs within the placed margin. The estimate
-# counts 25 ps for the buffer and 0.5 ps for each um of wire, and each um
-# away also costs as much as 1 ps off the target, to keep the wires short.
-lassign [register_groups] groups means
-set target [expr {[dict get $means slow] - 50}]
-set taps [clock_taps $block]
-set master [$db findMaster BUFx8_ASAP7_75t_L]
-set index 0
+# Group the macro clock pins that share a pin channel
+# The banks of a pair face each other across a 10 um channel, so their clock
+# pins stand about 10 um apart at one height and share one driver.
+set clusters {}
 foreach macro $macros {
-  set pin [$macro findITerm clk]
-  lassign [centre [$pin getBBox]] pin_x pin_y
+  lassign [centre [[$macro findITerm clk] getBBox]] pin_x pin_y
+  set placed 0
+  for {set index 0} {$index < [llength $clusters]} {incr index} {
+    lassign [lindex $clusters $index] members x y
+    if {abs($x - $pin_x) < 15 * $dbu && abs($y - $pin_y) < $dbu} {
+      lset clusters $index [list [concat $members [list $macro]] [expr {($x + $pin_x) / 2}] $y]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    lappend clusters [list [list $macro] $pin_x $pin_y]
+  }
+}
+
+# Connect a driver chain from a tap net to the macro clock pins
+# The first buffer stands at the tap and drives the wire to the channel, the
+# others stand in the channel.
+set ::macro_net_index 0
+proc release {iterm keep} {
+  set net [$iterm getNet]
+  $iterm disconnect
+  if {$net ne "NULL" && $net ne $keep && [llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+proc connect_chain {tap_net chain pins} {
+  set previous $tap_net
+  foreach buffer $chain {
+    release [$buffer findITerm A] $tap_net
+    release [$buffer findITerm Y] $tap_net
+  }
+  foreach pin $pins {
+    release $pin $tap_net
+  }
+  foreach buffer $chain {
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create [ord::get_db_block] "clknet_macro_$::macro_net_index"]
+    incr ::macro_net_index
+    $previous setSigType CLOCK
+    [$buffer findITerm Y] connect $previous
+  }
+  foreach pin $pins {
+    $pin connect $previous
+  }
+}
+
+proc add_buffer {x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master "clkbuf_macro_$::macro_buffer_index"]
+  incr ::macro_buffer_index
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Hang the macros on the ungated tree
+# Each pin channel gets a chain fed from a nearby point of the ungated tree,
+# long enough to clock its macros a little before the mean register arrival.
+# That keeps the macros' 50 ps input hold without delay cells and gives the
+# read paths the lead. The first buffer stands at the tap and drives the wire
+# to the channel, and at least one more drives the macros from the channel.
+# The estimate counts 25 ps a buffer, 15 ps more for the macro load and 0.6 ps
+# for each um of wire, and each um away costs 0.2 ps, to keep the wires short.
+set macro_lead 30
+set stage_delay 25.0
+lassign [register_groups] groups means
+set target [expr {[dict get $means slow] - $macro_lead}]
+set taps [clock_taps $block]
+set ::macro_buffer_index 0
+set chains {}
+foreach cluster $clusters {
+  lassign $cluster members pin_x pin_y
   set best ""
   foreach tap $taps {
     lassign $tap driver time
     lassign [centre [$driver getBBox]] x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set cost [expr {abs($time + 25 + 0.5 * $distance - $target) + $distance}]
+    set count [expr {max(2, int(round(($target - $time - 15 - 0.6 * $distance) / $stage_delay)))}]
+    set error [expr {abs($time + $count * $stage_delay + 15 + 0.6 * $distance - $target)}]
+    set cost [expr {$error + 0.2 * $distance + 2 * $count}]
     if {$best eq "" || $cost < $best_cost} {
       set best $driver
       set best_cost $cost
-      set best_distance $distance
+      set best_count $count
       set best_time $time
+      set best_distance $distance
     }
   }
-  set buffer [odb::dbInst_create $block $master "clkbuf_macro_$index"]
-  set net [odb::dbNet_create $block "clknet_macro_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  set macro_box [$macro getBBox]
-  set x [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? $pin_x - [$master getWidth] - $dbu : $pin_x + $dbu}]
-  set y [expr {min(max($pin_y - [$master getHeight] / 2, [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - [$master getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts_post: %s fed from %s at %.0f ps, %.0f um away" [$macro getName] [$best getName] $best_time $best_distance]
-  incr index
+  lassign [centre [$best getBBox]] tap_x tap_y
+  set chain [list [add_buffer $tap_x $tap_y]]
+  for {set step 1} {$step < $best_count} {incr step} {
+    lappend chain [add_buffer $pin_x $pin_y]
+  }
+  set pins [lmap macro $members {$macro findITerm clk}]
+  set tap_net [[$best findITerm Y] getNet]
+  connect_chain $tap_net $chain $pins
+  lappend chains [list $tap_net $chain $pins $pin_x $pin_y]
+  puts [format "cts_post: %s fed from %s at %.0f ps, %.0f um away, %d buffers" \
+    [join [lmap macro $members {$macro getName}]] [$best getName] $best_time $best_distance $best_count]
+}
+
+# Trim each chain to the target
+# A chain whose macros are more than half a stage early gets a buffer in the
+# channel, and one that is late loses one there.
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set changed 0
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    lassign [lindex $chains $index] tap_net chain pins pin_x pin_y
+    set pin [lindex $pins 0]
+    set time [dict get [arrival [[$pin getInst] getName]/clk] slow]
+    set error [expr {$time - $target}]
+    if {$error < -$stage_delay / 2} {
+      lappend chain [add_buffer $pin_x $pin_y]
+    } elseif {$error > $stage_delay / 2 && [llength $chain] > 2} {
+      set removed [lindex $chain end]
+      set chain [lrange $chain 0 end-1]
+      release [$removed findITerm A] $tap_net
+      release [$removed findITerm Y] $tap_net
+      odb::dbInst_destroy $removed
+    } else {
+      continue
+    }
+    connect_chain $tap_net $chain $pins
+    lset chains $index [list $tap_net $chain $pins $pin_x $pin_y]
+    incr changed
+  }
+  puts "cts_post: round $round, $changed macro chains changed"
+  if {!$changed} {
+    break
+  }
+}
+estimate_parasitics -placement
+foreach chain $chains {
+  set pin [lindex $chain 2 0]
+  puts [format "cts_post: %s clocked at %.0f ps, target %.0f ps, %d buffers" [[$pin getInst] getName] \
+    [dict get [arrival [[$pin getInst] getName]/clk] slow] $target [llength [lindex $chain 1]]]
 }
 global_connect
 

@@ -1,9 +1,9 @@
 # Clock tree preparation
 
 # Take the macro clock pins off the clock net
-# The tree builder would give the seventeen macros a tree of their own and
-# balance it only coarsely against the registers. The post-tree hook hangs
-# each pin on the register tree instead.
+# The tree builder would put the seventeen macros on the clock gates' tree and
+# balance them only coarsely against the registers. The post-tree hook gives
+# each pin channel its own short chain from the ungated tree instead.
 set block [ord::get_db_block]
 set count 0
 foreach inst [$block getInsts] {

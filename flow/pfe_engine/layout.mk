@@ -9,13 +9,20 @@ export ENGINE_FLOW
 export LAYER_PARASITICS_FILE = $(ENGINE_FLOW)/parasitics.tcl
 
 # Clock tree
-# Timing repair after the tree runs in the hook, once the macros are on the
-# register tree and the port budgets count from the built tree.
+# Timing repair after the tree runs in the hook, once the macros hang on the
+# ungated tree and the port budgets count from the built tree.
 export ENGINE_SDC = $(ENGINE_ROOT)/constraints/pfe_engine.sdc
 export PRE_CTS_TCL = $(ENGINE_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(ENGINE_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# The tree builder puts the 50 clock gates on a tree of their own, clustered
+# by fours up to 168 um wide, which left 110 ps between register groups.
+# Clusters of two gates at most 40 um wide halve that. CTS_ARGS replaces the
+# stock arguments, so they are repeated.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+	-macro_clustering_size 2 -macro_clustering_max_diameter 40
 
 # Timing repair
 # Hold keeps a margin for the few picoseconds that flat timing of the
@@ -24,10 +31,8 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
 
 # Routing
-# Repair after global routing is skipped, because its incremental reroute
-# ended with congestion (GRT-0116) where the first route had no overflow.
-# Timing is repaired after the tree.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The leaf clock nets are routed on M2 and M3, so the global route reads the
+# clock later than the tree's estimate, and timing is repaired again there.
 export POST_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/global_route_report.tcl
 
 # Final report
