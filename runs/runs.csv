@@ -4,4 +4,4 @@ top_placement_1,detailed place,-427.3,-25675,,,,,a37a49e
 top_ir_grid_1,floorplan grid,,,,,,,a37a49e
 top_placement_2,detailed place,+84.6,0,+19.6 (ideal clocks),,,3693,142c092
 engine_cts_1,global route,-308.7,-64746,-90.4 (FF),0,,3331,539251f
-engine_cts_2,detailed route (stopped; 15 violations),+3.7 (global route),0,+4.3 (FF),0,15,3471,next
+engine_cts_2,detailed route (stopped; 15 violations),+3.7 (global route),0,+4.3 (FF),0,15,3471,7820ce6
