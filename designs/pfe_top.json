@@ -53,11 +53,12 @@
       "+test=broadcast",
       "+test=merge",
       "+test=reset +verilator+rand+reset+2",
-      "+test=bist",
-      "+test=bist_fault +fault_path=pfe_tb.dut.u_engine_3.g_bank[5].u_bank.u_macro +fault_macro=5 +fault_word=17 +fault_bit=9 +fault_value=1",
+      "+test=bist +fault_macro=12 +fault_word=200 +fault_bit=45 +fault_value=0",
+      "+test=bist_fault +fault_macro=5 +fault_word=17 +fault_bit=9 +fault_value=1",
       "+test=context",
       "+test=mixed",
-      "+test=scan"
+      "+test=scan",
+      "+test=network"
     ]
   },
   "spec": "doc/specification.rst",

@@ -25,3 +25,13 @@ being answered with a better test:
 - top: a BIST read step stuck, the north reset released a cycle early, one
   AND term of the shift-AND network in engine 2, two select-stage any-flags,
   a clock-gate enable stuck at 1, and a BIST state constant.
+
+After the router was pipelined the top's mutant draw moved and fell to 25
+of 30 (83.3%, under the 85% bar) in a CI run. The top bench then gained a
+match-network sweep run (``+test=network``), a planted fault in the
+passing BIST run, and checks on the reset release and the record rate.
+``signoff run signoff/pfe_top.toml --only design,bench,mutants`` on that
+bench passed 15 of 15 bench items and both mutant bars, with two control
+survivors left: a clock-gate enable of engine 0's match register stuck at
+1, and the select stage's ``tree_multiple`` of engine 5 stuck at 0. Both
+still need a better test.

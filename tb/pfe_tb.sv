@@ -13,6 +13,18 @@ module pfe_tb;
   localparam int SLOTS = pfe_bench_pkg::SLOTS;
   localparam int RESET_CYCLES = 16;
 
+  // Counting the first edge that samples rst_n high as edge 1, every st_ready rises after edge 5,
+  // together with the engines', so it is low in the first five cycles after reset and high in the sixth.
+  localparam int READY_AFTER_RESET = 5;
+
+  // March C- makes ten single-port accesses to each of 256 words
+  localparam int BIST_CYCLES = 10 * 256;
+
+  // Bound on the first candidate of a beat from an idle engine with every other engine quiet.
+  // It adds to the engine's 8 cycles the north and spine registers, the south register and
+  // two cycles at each of the three merge nodes, where a record may wait one cycle for its turn.
+  localparam int TOP_LATENCY_LIMIT = 8 + 2 + 1 + 3 * 2;
+
   // Ports of the design
   logic          clk = 1'b0;
   logic          rst_n = 1'b0;
@@ -135,6 +147,14 @@ module pfe_tb;
   int     age_limit;
   int     idle_since [PORTS];
   int     latency_max;
+  int     latency_limit;
+  bit     follow_check;
+  int     last_record_cycle [PORTS];
+  int     last_record_beat [PORTS];
+  int     bist_transfer [PORTS][$];
+  int     ready_rise;
+  int     probe_port;
+  int     probe_stalls;
 
   // Report the first failure only
   bit failed = 1'b0;
@@ -179,6 +199,11 @@ module pfe_tb;
     passed_over_limit = 0;
     age_limit = 64;
     latency_max = 0;
+    latency_limit = 0;
+    follow_check = 1'b0;
+    ready_rise = -1;
+    probe_port = -1;
+    probe_stalls = 0;
     for (int k = 0; k < PORTS; k++) begin
       engines[k] = new(GROUPS);
       port_queue[k].delete();
@@ -209,6 +234,9 @@ module pfe_tb;
       pinned[e] = 1'b0;
       passed_over[e] = 0;
       idle_since[e] = -1;
+      last_record_cycle[e] = -1;
+      last_record_beat[e] = -1;
+      bist_transfer[e].delete();
     end
     for (int t = 0; t < 16; t++)
       broadcast_left[t] = 0;
@@ -280,6 +308,13 @@ module pfe_tb;
     end
     if (window_open && !item.beat.cfg)
       window_bytes += item.beat.count;
+
+    // Note when each engine's BIST could start at the earliest
+    if (item.beat.cfg && int'(item.beat.data[2:0]) == pfe_bench_pkg::OP_BIST) begin
+      for (int e = 0; e < PORTS; e++)
+        if (e == port || item.beat.data[7])
+          bist_transfer[e].push_back(cycle);
+    end
 
     // All-engines packet
     if (item.beat.cfg && item.beat.data[7]) begin
@@ -367,8 +402,19 @@ module pfe_tb;
       if (expect_cycle[engine][0] == idle_since[engine]) begin
         if (cd_mode == 0 && !record[39] && cycle - expect_cycle[engine][0] > latency_max)
           latency_max = cycle - expect_cycle[engine][0];
+        if (latency_limit > 0 && !record[39] && cycle - expect_cycle[engine][0] > latency_limit)
+          fail($sformatf("engine %0d first candidate of a beat arrived %0d cycles after the beat, above %0d",
+                         engine, cycle - expect_cycle[engine][0], latency_limit));
         idle_since[engine] = -2;
       end
+
+      // Later candidates of one beat follow one a cycle while cd_ready stays high
+      if (follow_check && !record[39] && int'(expect_record[engine][0].beat) == last_record_beat[engine]
+          && cycle != last_record_cycle[engine] + 1)
+        fail($sformatf("engine %0d candidate arrived %0d cycles after the previous one of its beat",
+                       engine, cycle - last_record_cycle[engine]));
+      last_record_beat[engine] = record[39] ? -1 : int'(expect_record[engine][0].beat);
+      last_record_cycle[engine] = cycle;
       void'(expect_record[engine].pop_front());
       void'(expect_cycle[engine].pop_front());
       void'(expect_tag[engine].pop_front());
@@ -404,8 +450,10 @@ module pfe_tb;
     end
     if (tag >= 0 && broadcast_left[tag] > 0)
       broadcast_left[tag]--;
-    if (record[39] && record[38:36] == 3'(pfe_bench_pkg::OP_BIST))
+    if (record[39] && record[38:36] == 3'(pfe_bench_pkg::OP_BIST)) begin
       note($sformatf("engine %0d BIST result %08h", engine, record[31:0]));
+      check_bist_time(engine);
+    end
 
     records_seen[engine]++;
     records_total++;
@@ -423,6 +471,19 @@ module pfe_tb;
           fail($sformatf("engine %0d passed over by %0d records in a row", e, passed_over[e]));
       end
     end
+  endtask
+
+  // A BIST answer cannot leave before March C- has touched every word ten times
+  task automatic check_bist_time(int engine);
+    int start;
+    if (bist_transfer[engine].size() == 0) begin
+      fail($sformatf("bench: engine %0d answered a BIST that no port took", engine));
+      return;
+    end
+    start = bist_transfer[engine].pop_front();
+    if (cycle - start < BIST_CYCLES)
+      fail($sformatf("engine %0d answered a BIST %0d cycles after its packet, below the %0d accesses of March C-",
+                     engine, cycle - start, BIST_CYCLES));
   endtask
 
   // Candidate port as sampled in the previous cycle
@@ -449,14 +510,31 @@ module pfe_tb;
       cycles_since_reset++;
     end
 
-    // Check quiet ports from the third cycle of reset to the first cycle after it
-    if ((!rst_n && reset_cycle >= 3) || (rst_n && cycles_since_reset == 1)) begin
+    // Check quiet ports from the third cycle of reset until the engines are out of reset
+    if ((!rst_n && reset_cycle >= 3) || (rst_n && cycles_since_reset <= READY_AFTER_RESET)) begin
       if (st_ready !== 8'h00)
         fail($sformatf("st_ready %b high %s", st_ready,
-                       rst_n ? "in the first cycle after reset" : $sformatf("in cycle %0d of reset", reset_cycle)));
+                       rst_n ? $sformatf("in cycle %0d after reset", cycles_since_reset - 1)
+                             : $sformatf("in cycle %0d of reset", reset_cycle)));
       if (cd_valid !== 1'b0)
-        fail($sformatf("cd_valid high %s", rst_n ? "in the first cycle after reset" : $sformatf("in cycle %0d of reset", reset_cycle)));
+        fail($sformatf("cd_valid high %s", rst_n ? $sformatf("in cycle %0d after reset", cycles_since_reset - 1)
+                                                 : $sformatf("in cycle %0d of reset", reset_cycle)));
     end
+
+    // Check that every port opens exactly when the engines leave reset
+    if (rst_n && cycles_since_reset == READY_AFTER_RESET + 1 && st_ready !== 8'hFF)
+      fail($sformatf("st_ready %b not high in cycle %0d after reset", st_ready, cycles_since_reset - 1));
+
+    // Note the first cycle after reset with st_ready high
+    if (!rst_n)
+      ready_rise = -1;
+    else if (ready_rise < 0 && st_ready !== 8'h00)
+      ready_rise = cycles_since_reset - 1;
+
+    // Count cycles in which the probed port held back a beat inside its segment
+    if (rst_n && probe_port >= 0 && offering[probe_port] && !offered[probe_port].beat.start && !st_ready[probe_port])
+      probe_stalls++;
+
     if (rst_n && ($isunknown(st_ready) || $isunknown(cd_valid)))
       fail("st_ready or cd_valid unknown after reset");
 
@@ -949,6 +1027,7 @@ module pfe_tb;
     report_counts();
     note($sformatf("%0d records checked, %0d resets, longest latency from an idle engine's beat to its first candidate with cd_ready high %0d cycles",
                    records_total, resets_seen, latency_max));
+    note($sformatf("st_ready first rose in cycle %0d after the last reset", ready_rise));
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1328,30 +1407,12 @@ module pfe_tb;
     finish_run();
   endtask
 
-  // Test: BIST against a planted fault in one macro of one engine
+  // Test: BIST against a planted fault
   task automatic test_bist_fault();
-    string path;
-    int engine;
-    int macro;
-    int word;
-    int bit_index;
-    int value;
-
     cd_mode = 1;
     cycle_limit = 10000;
-    if (!$value$plusargs("fault_path=%s", path) || !$value$plusargs("fault_macro=%d", macro))
-      abort("bench: bist_fault needs +fault_path and +fault_macro");
-    engine = engine_of_path(path);
-    if (engine < 0 || macro < 0 || macro > 16)
-      abort($sformatf("bench: cannot tell the engine and macro of %s", path));
-    word = 0;
-    bit_index = 0;
-    value = 1;
-    void'($value$plusargs("fault_word=%d", word));
-    void'($value$plusargs("fault_bit=%d", bit_index));
-    void'($value$plusargs("fault_value=%d", value));
-    engines[engine].plant_fault(17'(1) << macro, word, bit_index, value[0]);
-    note($sformatf("expecting macro %0d of engine %0d to fail", macro, engine));
+    if (!fault_planted)
+      abort("bench: bist_fault needs +fault_macro or +fault_mask");
     drain("first status");
 
     push_broadcast(random_below(PORTS), pfe_bench_pkg::OP_BIST);
@@ -1360,6 +1421,48 @@ module pfe_tb;
     for (int k = 0; k < PORTS; k++)
       push_beat(k, packet(pfe_bench_pkg::OP_STATUS, 1'b0, local_tag()));
     finish_run();
+  endtask
+
+  // Plant in the engine models the fault that the memory models take from the same plusargs.
+  // A named path faults one macro, else the macro number or mask faults it in every engine.
+  bit fault_planted = 1'b0;
+
+  task automatic plant_planned_fault();
+    string path;
+    int macro;
+    int word;
+    int bit_index;
+    int value;
+    int engine;
+    bit [16:0] mask;
+
+    word = 0;
+    bit_index = 0;
+    value = 1;
+    void'($value$plusargs("fault_word=%d", word));
+    void'($value$plusargs("fault_bit=%d", bit_index));
+    void'($value$plusargs("fault_value=%d", value));
+    engine = -1;
+    if ($value$plusargs("fault_path=%s", path)) begin
+      engine = engine_of_path(path);
+      if (engine < 0 || !$value$plusargs("fault_macro=%d", macro) || macro < 0 || macro > 16)
+        abort($sformatf("bench: cannot tell the engine and macro of %s", path));
+      mask = 17'(1) << macro;
+    end else if ($value$plusargs("fault_macro=%d", macro)) begin
+      if (macro < 0 || macro > 16)
+        abort($sformatf("bench: no macro %0d", macro));
+      mask = 17'(1) << macro;
+    end else if (!$value$plusargs("fault_mask=%h", mask)) begin
+      return;
+    end
+
+    fault_planted = 1'b1;
+    for (int e = 0; e < PORTS; e++) begin
+      if (engine < 0 || e == engine)
+        engines[e].plant_fault(mask, word, bit_index, value[0]);
+    end
+    note($sformatf("expecting macros %05h of %s to fail, word %0d bit %0d stuck at %0d", mask,
+                   engine < 0 ? "every engine" : $sformatf("engine %0d", engine), word, bit_index, value));
   endtask
 
   // Engine number from the first number after the design instance in a path
@@ -1555,6 +1658,189 @@ module pfe_tb;
     finish_run();
   endtask
 
+  // Buckets of the network test
+  // Step bucket k holds position k of every group and nothing else, so a run of windows on step
+  // buckets 0 to 7 lights one diagonal of the shift-AND network and flags every group once.
+  // The open bucket holds positions 0 to 6, and flag bucket g adds position 7 of group g.
+  localparam int ZERO_BUCKET = 0;
+  localparam int STEP_BUCKET = 8;
+  localparam int OPEN_BUCKET = 16;
+  localparam int FLAG_BUCKET = 24;
+  localparam int FULL_BUCKET = 32;
+
+  // Byte that makes the window ending at it hash to the bucket
+  function automatic logic [7:0] byte_for_bucket(byte_q bytes, int bucket);
+    int n;
+    logic [7:0] rotated;
+    n = bytes.size();
+    rotated = 8'(bucket) ^ bytes[n - 3] ^ pfe_bench_pkg::rotate_left(bytes[n - 2], 1)
+            ^ pfe_bench_pkg::rotate_left(bytes[n - 1], 2);
+    return pfe_bench_pkg::rotate_left(rotated, 5);
+  endfunction
+
+  task automatic add_window(ref byte_q bytes, input int bucket);
+    bytes.push_back(byte_for_bucket(bytes, bucket));
+  endtask
+
+  // Queue bytes as beats that end after the given byte positions, in segments of a number of beats
+  task automatic push_cut_payload(int port, int slot, byte_q bytes, int ends [$], int segment_beats);
+    beat_t beat;
+    int first;
+    int count;
+    int beats;
+    int next_end;
+
+    first = 0;
+    beats = 0;
+    next_end = 0;
+    while (first < bytes.size()) begin
+      while (next_end < ends.size() && ends[next_end] < first)
+        next_end++;
+      count = bytes.size() - first;
+      if (next_end < ends.size() && ends[next_end] - first + 1 < count)
+        count = ends[next_end] - first + 1;
+      if (count > 16)
+        count = 16;
+      beat.data = rng.word128();
+      for (int b = 0; b < count; b++)
+        beat.data[8 * b +: 8] = bytes[first + b];
+      beat.count = 5'(count);
+      beat.start = beats == 0;
+      beat.last = beats == segment_beats - 1 || first + count == bytes.size();
+      beat.slot = beat.start ? 8'(slot) : rng.byte8();
+      beat.cfg = 1'b0;
+      beat.gap = 0;
+      push_beat(port, beat);
+      first += count;
+      beats++;
+      if (beat.last)
+        beats = 0;
+    end
+  endtask
+
+  // Sweep every AND term of the network on one port's engine.
+  // For position k and lane j, a run of step windows puts step k at lane j in a beat that ends
+  // there, so the vector after lane j carries the result into the next beat, where the rest of
+  // the run reaches position 7. The whole run flags every group. The same run with one window
+  // moved to the zero bucket must flag nothing, which leaves each term alone at zero in turn.
+  task automatic push_network_sweep(int port, int slot);
+    byte_q bytes;
+    int ends [$];
+    int boundary;
+    int start;
+    int hole;
+
+    bytes = rng.bytes(3);
+    add_window(bytes, ZERO_BUCKET);
+    boundary = -1;
+    for (int position = 0; position < 8; position++) begin
+      for (int lane = 0; lane < 16; lane++) begin
+        for (int variant = -1; variant <= position; variant++) begin
+          // Pad with zero windows until the beat can start lane positions before the step
+          start = bytes.size() + position - lane;
+          while (start <= boundary) begin
+            add_window(bytes, ZERO_BUCKET);
+            start++;
+          end
+          if (start > boundary + 1)
+            ends.push_back(start - 1);
+
+          hole = variant < 0 ? -1 : position - variant;
+          for (int step = 0; step < 8; step++) begin
+            add_window(bytes, step == hole ? ZERO_BUCKET : STEP_BUCKET + step);
+            if (step == position) begin
+              boundary = bytes.size() - 1;
+              ends.push_back(boundary);
+            end
+          end
+        end
+      end
+    end
+    push_cut_payload(port, slot, bytes, ends, 20);
+  endtask
+
+  // Write the buckets of the network test on every engine
+  task automatic load_network_buckets();
+    note("writing the network test buckets");
+    for (int k = 0; k < PORTS; k++) begin
+      push_beat(k, packet(pfe_bench_pkg::OP_WRITE, 1'b0, local_tag(), ZERO_BUCKET, 0, 0, '0));
+      for (int step = 0; step < 8; step++)
+        push_beat(k, packet(pfe_bench_pkg::OP_WRITE, 1'b0, local_tag(), STEP_BUCKET + step, 0, 0,
+                            {8{8'(1) << step}}));
+      push_beat(k, packet(pfe_bench_pkg::OP_WRITE, 1'b0, local_tag(), OPEN_BUCKET, 0, 0, {8{8'h7F}}));
+      for (int group = 0; group < 8; group++)
+        push_beat(k, packet(pfe_bench_pkg::OP_WRITE, 1'b0, local_tag(), FLAG_BUCKET + group, 0, 0,
+                            {8{8'h7F}} | (64'h80 << (8 * group))));
+      push_beat(k, packet(pfe_bench_pkg::OP_WRITE, 1'b0, local_tag(), FULL_BUCKET, 0, 0, '1));
+    end
+    drain("network test buckets");
+  endtask
+
+  // Probe one engine while every other is quiet.
+  // Every beat of one long segment flags exactly one candidate, at a lane and group that move
+  // from beat to beat, and the last beat flags nine. The select stage drains one candidate a
+  // cycle, so the port must take every beat of the segment without a stall.
+  task automatic probe_engine(int port, int slot, int beats);
+    byte_q bytes;
+    int ends [$];
+    int lane;
+    int group;
+
+    bytes = rng.bytes(3);
+    for (int beat = 0; beat < beats; beat++) begin
+      lane = (5 * beat + 3) % 16;
+      group = (3 * beat) % 8;
+      for (int position = (beat == 0 ? 3 : 0); position < 16; position++) begin
+        if (beat == beats - 1)
+          add_window(bytes, position == 4 ? FULL_BUCKET : position == 12 ? FLAG_BUCKET + 5 : OPEN_BUCKET);
+        else
+          add_window(bytes, position == lane ? FLAG_BUCKET + group : OPEN_BUCKET);
+      end
+      ends.push_back(bytes.size() - 1);
+    end
+
+    probe_stalls = 0;
+    probe_port = port;
+    push_cut_payload(port, slot, bytes, ends, beats);
+    drain($sformatf("probe of engine %0d", port));
+    probe_port = -1;
+    if (probe_stalls > 0)
+      abort($sformatf("port %0d withheld st_ready for %0d cycles inside a segment that flags one candidate a beat",
+                      port, probe_stalls));
+  endtask
+
+  // Test: sweep of the match network and quiet probes of each engine's candidate path
+  task automatic test_network();
+    int sweep_latency;
+
+    cd_mode = 0;
+    cycle_limit = 20000;
+    drain("first status");
+    load_network_buckets();
+
+    note("sweeping every AND term of the match network on every engine");
+    for (int k = 0; k < PORTS; k++)
+      push_network_sweep(k, 7);
+    drain("network sweep", 16000);
+
+    note("probing each engine alone with one candidate a beat");
+    sweep_latency = latency_max;
+    latency_max = 0;
+    latency_limit = TOP_LATENCY_LIMIT;
+    follow_check = 1'b1;
+    for (int k = 0; k < PORTS; k++) begin
+      for (int e = 0; e < PORTS; e++)
+        idle_since[e] = -1;
+      probe_engine(k, 9, 40);
+    end
+    latency_limit = 0;
+    follow_check = 1'b0;
+    note($sformatf("longest first-candidate latency of the probes %0d cycles, limit %0d", latency_max, TOP_LATENCY_LIMIT));
+    if (sweep_latency > latency_max)
+      latency_max = sweep_latency;
+    finish_run();
+  endtask
+
   // Run selection
   initial begin : main
     int seed;
@@ -1569,6 +1855,7 @@ module pfe_tb;
       name_hash = (name_hash ^ longint'(test_name.getc(i))) * 64'd1099511628211;
     rng = new(name_hash ^ 64'(seed));
     initialise();
+    plant_planned_fault();
     default_traffic();
 
     // Offer a beat on every port through the power-up reset and a status packet right after it
@@ -1591,6 +1878,7 @@ module pfe_tb;
       "context": test_context();
       "mixed": test_mixed();
       "scan": test_scan();
+      "network": test_network();
       default: abort($sformatf("bench: unknown test %s", test_name));
     endcase
   end
