@@ -476,7 +476,7 @@ proc add_buffer {x y} {
 # Each pin channel gets a chain fed from a nearby point of the ungated tree,
 # long enough to clock its macros a little before the mean register arrival.
 # That keeps the macros' 50 ps input hold without delay cells and gives the
-# read paths the lead. The first buffer stands at the tap and drives the wire
+# macros' read paths that time. The first buffer stands at the tap and drives the wire
 # to the channel, and at least one more drives the macros from the channel.
 # The estimate counts 25 ps a buffer, 15 ps more for the macro load and 0.6 ps
 # for each um of wire, and each um away costs 0.2 ps, to keep the wires short.
