@@ -76,7 +76,7 @@ It runs the model's self-test, the four-state reset check,
 engine flow through placement, the placement, supply, floorplan and scan
 checks of the placed engine, the top's synthesis on the engine abstract,
 and `signoff run --early` at both levels, and ends with a line
-`N passed, N failed`. It took 17 minutes on this machine.
+`N passed, N failed`. It took 15 to 17 minutes on this machine.
 
 Other targets: `make bench`, `make mutants`, `make cases`, `make
 engine-place engine-timing engine-picture`, `make top-synth top-floorplan
