@@ -35,3 +35,11 @@ bench passed 15 of 15 bench items and both mutant bars, with two control
 survivors left: a clock-gate enable of engine 0's match register stuck at
 1, and the select stage's ``tree_multiple`` of engine 5 stuck at 0. Both
 still need a better test.
+
+A count-tree sweep in the ``network`` run then caught survivor 104. On that
+bench ``signoff run signoff/pfe_top.toml --only bench,mutants,coverage``
+passed with all 30 of 30 and 19 of 20 control mutants caught, lines 100%
+and branches 99.5%. The last survivor, a clock-gate enable of engine 0's
+match register stuck at 1, was judged equivalent by reading the RTL: the
+register's readers use it only when the original gate opens. The proof
+engine did not decide it, so that rests on the reading alone.

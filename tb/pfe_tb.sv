@@ -1667,6 +1667,12 @@ module pfe_tb;
   localparam int OPEN_BUCKET = 16;
   localparam int FLAG_BUCKET = 24;
   localparam int FULL_BUCKET = 32;
+  localparam int PAIR_BUCKET = 64;
+
+  // Pair bucket of groups a and b (a below b) flags both groups at once
+  function automatic int pair_bucket(int first, int second);
+    return PAIR_BUCKET + 8 * first + second;
+  endfunction
 
   // Byte that makes the window ending at it hash to the bucket
   function automatic logic [7:0] byte_for_bucket(byte_q bytes, int bucket);
@@ -1759,6 +1765,42 @@ module pfe_tb;
     push_cut_payload(port, slot, bytes, ends, 20);
   endtask
 
+  // Give every node of the select stage's flag-count tree a beat with exactly two flags, one
+  // under each of its children, so the node alone tells that the beat has a second candidate.
+  // Flag number 8j+g is group g at lane j, and the tree pairs neighbouring flag numbers first.
+  task automatic push_select_sweep(int port, int slot);
+    byte_q bytes;
+    int ends [$];
+    int half;
+    int first;
+    int second;
+    int bucket [16];
+
+    bytes = rng.bytes(3);
+    for (int lane = 3; lane < 16; lane++)
+      add_window(bytes, OPEN_BUCKET);
+    ends.push_back(bytes.size() - 1);
+    for (int level = 1; level <= 7; level++) begin
+      half = 1 << (level - 1);
+      for (int node = 0; node < (128 >> level); node++) begin
+        first = 2 * half * node + random_below(half);
+        second = 2 * half * node + half + random_below(half);
+        foreach (bucket[lane])
+          bucket[lane] = OPEN_BUCKET;
+        if (first / 8 == second / 8) begin
+          bucket[first / 8] = pair_bucket(first % 8, second % 8);
+        end else begin
+          bucket[first / 8] = FLAG_BUCKET + first % 8;
+          bucket[second / 8] = FLAG_BUCKET + second % 8;
+        end
+        foreach (bucket[lane])
+          add_window(bytes, bucket[lane]);
+        ends.push_back(bytes.size() - 1);
+      end
+    end
+    push_cut_payload(port, slot, bytes, ends, 20);
+  endtask
+
   // Write the buckets of the network test on every engine
   task automatic load_network_buckets();
     note("writing the network test buckets");
@@ -1772,6 +1814,10 @@ module pfe_tb;
         push_beat(k, packet(pfe_bench_pkg::OP_WRITE, 1'b0, local_tag(), FLAG_BUCKET + group, 0, 0,
                             {8{8'h7F}} | (64'h80 << (8 * group))));
       push_beat(k, packet(pfe_bench_pkg::OP_WRITE, 1'b0, local_tag(), FULL_BUCKET, 0, 0, '1));
+      for (int first = 0; first < 8; first++)
+        for (int second = first + 1; second < 8; second++)
+          push_beat(k, packet(pfe_bench_pkg::OP_WRITE, 1'b0, local_tag(), pair_bucket(first, second), 0, 0,
+                              {8{8'h7F}} | (64'h80 << (8 * first)) | (64'h80 << (8 * second))));
     end
     drain("network test buckets");
   endtask
@@ -1814,7 +1860,7 @@ module pfe_tb;
     int sweep_latency;
 
     cd_mode = 0;
-    cycle_limit = 20000;
+    cycle_limit = 24000;
     drain("first status");
     load_network_buckets();
 
@@ -1822,6 +1868,11 @@ module pfe_tb;
     for (int k = 0; k < PORTS; k++)
       push_network_sweep(k, 7);
     drain("network sweep", 16000);
+
+    note("two candidates a beat under every node of the select stage's count tree");
+    for (int k = 0; k < PORTS; k++)
+      push_select_sweep(k, 8);
+    drain("count tree sweep");
 
     note("probing each engine alone with one candidate a beat");
     sweep_latency = latency_max;
