@@ -132,6 +132,8 @@ def trace_chains(design, directions, chains, scan_in, scan_out, blocks):
         net = f"{scan_out}[{chain}]"
         flops = []
         inversions = 0
+        lockups = []
+        unguarded = None
         error = None
         for _ in range(100000):
             if net in design.assigns:
@@ -146,6 +148,10 @@ def trace_chains(design, directions, chains, scan_in, scan_out, blocks):
                 break
             instance, pin, position = drivers[net]
             master = instance.master
+            clocked = master.startswith(("SDFH", "SDFL")) or master in blocks
+            if clocked and unguarded:
+                error = f"chain {chain}: {instance.name} feeds {unguarded} without a lockup latch"
+                break
             if master.startswith(("BUF", "HB")):
                 net = instance.pins["A"][0]
             elif master.startswith("INV"):
@@ -155,10 +161,15 @@ def trace_chains(design, directions, chains, scan_in, scan_out, blocks):
                 flops.append(instance.name)
                 inversions += 1
                 net = instance.pins["SI"][0]
-            elif master.startswith(("DLL", "DHL")) and pin == "Q":
+            elif master.startswith("DLL") and pin == "Q":
+                lockups.append(instance.name)
+                unguarded = None
                 net = instance.pins["D"][0]
             elif master in blocks and pin == scan_out:
                 # Pass through the block's own chain of the same bit
+                # Whatever launches into the block sits on another clock
+                # branch, so a lockup latch must stand in front of it.
+                unguarded = instance.name
                 block = blocks[master]
                 bit = block["design"].outputs[scan_out][0] - position
                 entry = block["chains"][bit]
@@ -171,7 +182,8 @@ def trace_chains(design, directions, chains, scan_in, scan_out, blocks):
         else:
             error = f"chain {chain} loops"
         flops.reverse()
-        traced[chain] = {"length": len(flops), "parity": inversions % 2, "flops": flops}
+        lockups.reverse()
+        traced[chain] = {"length": len(flops), "parity": inversions % 2, "flops": flops, "lockups": lockups}
         if error:
             errors.append(error)
             traced[chain]["error"] = error
@@ -333,7 +345,8 @@ def main():
     traced, errors = trace_chains(design, directions, args.chains, args.scan_in, args.scan_out, blocks)
     for chain, entry in traced.items():
         if "error" not in entry:
-            say(f"chain {chain}: {entry['length']} flops, {'inverting' if entry['parity'] else 'not inverting'}")
+            latches = f", {len(entry['lockups'])} lockup latches" if entry["lockups"] else ""
+            say(f"chain {chain}: {entry['length']} flops{latches}, {'inverting' if entry['parity'] else 'not inverting'}")
     for error in errors:
         say(f"trace: {error}")
     (work / "chains.json").write_text(json.dumps(traced, indent=1))

@@ -3,9 +3,9 @@ design = "designs/pfe_top.json"
 patience = 4
 
 [files]
-synth = "build/pfe_top/results/asap7/pfe_top/base/1_2_yosys.v"
-odb = "build/pfe_top/results/asap7/pfe_top/base/6_final.odb"
-gds = "build/pfe_top/results/asap7/pfe_top/base/6_final.gds"
+synth = "build/pfe_top/orfs/results/asap7/pfe_top/base/1_2_yosys.v"
+odb = "build/pfe_top/orfs/results/asap7/pfe_top/base/6_final.odb"
+gds = "build/pfe_top/orfs/results/asap7/pfe_top/base/6_final.gds"
 
 # Functional mode
 [[mode]]
@@ -39,3 +39,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the top's scan stitch puts where each chain enters engine 0 and between consecutive engines; each holds the shifted bit for half a cycle on the launching side's clock, so shift hold across clock branches does not rest on skew"

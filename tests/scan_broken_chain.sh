@@ -39,7 +39,7 @@ start = text.index(" " + escaped) + 1
 end = text.index(";", start)
 cell = text[start:end]
 d_net = re.search(r"\.D\(([^)]*)\)", cell).group(1)
-broken = re.sub(r"\.SI\([^)]*\)", ".SI(" + d_net + ")", cell)
+broken = re.sub(r"\.SI\([^)]*\)", lambda match: ".SI(" + d_net + ")", cell)
 open(target, "w").write(text[:start] + broken + text[end:])
 print(f"scan_broken_chain: SI of {flop} (chain {chain}, flop {position}) moved onto {d_net.strip()}")
 EOF

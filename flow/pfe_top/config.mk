@@ -45,6 +45,9 @@ export PLACE_DENSITY = 0.45
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/common/connect_supplies.tcl
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# Stitch scan chains
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+
 # Routing: M8 and M9 carry only power
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,351 @@
+# Top-level scan stitching
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set chains 8
+
+# Follow a net through buffers to the net behind its last buffer
+proc net_behind_buffers {net} {
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      return $net
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^BUFx} [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set out [$inst findITerm Y]
+    if {[$out getNet] eq "NULL"} {
+      return $net
+    }
+    set net [$out getNet]
+  }
+}
+
+# Check that a net comes from a port through buffers only
+proc from_port {net port} {
+  for {set depth 0} {$depth < 50 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# Add a buffer at a port
+proc port_buffer {block master term inside_net} {
+  set name "scan_port_buffer_[string map {[ _ ] {}} [$term getName]]"
+  set inst [odb::dbInst_create $block $master $name]
+  set box [$term getBBox]
+  $inst setLocation [$box xMin] [expr {[$box yMin] + [$block getDbUnitsPerMicron]}]
+  $inst setPlacementStatus PLACED
+  if {[$term getIoType] eq "INPUT"} {
+    [$inst findITerm A] connect [$term getNet]
+    [$inst findITerm Y] connect $inside_net
+  } else {
+    [$inst findITerm Y] connect [$term getNet]
+    [$inst findITerm A] connect $inside_net
+  }
+  return $inst
+}
+
+# Add a lockup latch and return the net that it drives
+proc lockup_latch {block master name clock data x y} {
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm CLK] connect $clock
+  [$inst findITerm D] connect $data
+  set out [odb::dbNet_create $block "${name}_q"]
+  [$inst findITerm Q] connect $out
+  return $out
+}
+
+# Remove a tie cell whose net has no load left
+proc drop_tie {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] != 0 || [llength [$net getITerms]] != 1} {
+    return
+  }
+  set tie [[lindex [$net getITerms] 0] getInst]
+  if {[regexp {^TIE} [[$tie getMaster] getName]]} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+
+# Centre of a pin or port
+proc pin_centre {term} {
+  set box [$term getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Find the scan enable behind its port buffer
+set scan_en_port_net [[$block findBTerm scan_en] getNet]
+set scan_en_net [net_behind_buffers $scan_en_port_net]
+puts "scan_stitch: scan enable net [$scan_en_net getName]"
+
+# Buffer the scan ports as the flow buffered the others
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+foreach iterm [$scan_en_port_net getITerms] {
+  if {[regexp {^BUFx} [[[$iterm getInst] getMaster] getName]]} {
+    set buffer_master [[$iterm getInst] getMaster]
+  }
+}
+set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+if {$latch_master eq "NULL"} {
+  error "scan_stitch: no DLLx1_ASAP7_75t_R in the libraries"
+}
+
+# Find the engines in chain order
+# The chains run east along the north row and back west along the south row,
+# so they end at engine 4 next to the scan ports on the west edge.
+set engines {}
+foreach index {0 1 2 3 7 6 5 4} {
+  set engine [$block findInst "u_engine_$index"]
+  if {$engine eq "NULL" || ![[$engine getMaster] isBlock]} {
+    error "scan_stitch: no engine block u_engine_$index"
+  }
+  lappend engines $index $engine
+}
+
+# Collect the top's scan flops and clock gates
+set rising {}
+set falling {}
+set gates {}
+set plain {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match SDFH* $name]} {
+    lappend rising $inst
+  } elseif {[string match SDFL* $name]} {
+    lappend falling $inst
+  } elseif {[string match ICG* $name]} {
+    lappend gates $inst
+  } elseif {[regexp {^(DFF|DHL|DLL)} $name]} {
+    lappend plain "[$inst getName] ($name)"
+  }
+}
+if {[llength $plain]} {
+  error "scan_stitch: [llength $plain] flops or latches of the top are not scan flops, for example [lindex $plain 0]"
+}
+set flops [concat $rising $falling]
+if {[llength $flops] < $chains} {
+  error "scan_stitch: only [llength $flops] scan flops"
+}
+puts "scan_stitch: [llength $flops] scan flops of the top ([llength $falling] on the falling edge), [llength $gates] clock gates"
+
+# Tie every scan enable and clock-gate test enable to scan_en
+# Pins already behind a buffer tree of scan_en keep their net.
+set retied 0
+foreach inst [concat $flops $gates] {
+  set iterm [$inst findITerm SE]
+  if {[$iterm getNet] eq "NULL" || ![from_port [$iterm getNet] scan_en]} {
+    $iterm connect $scan_en_net
+    incr retied
+  }
+}
+puts "scan_stitch: [expr {[llength $flops] + [llength $gates]} - $retied] enables already on scan_en, $retied tied to it"
+
+# Order the top's flops as one loop
+# The loop runs east north of engine 0's pin edge and back west through the
+# spine, so it ends under engine 0's scan pins. Its columns are 5 um wide, half
+# a channel, so a channel is walked down and up again rather than down and back
+# empty.
+set split_y [lindex [pin_centre [[dict get $engines 0] findITerm "scan_in\[0\]"]] 1]
+set column_width [expr {5 * $dbu}]
+set north_columns [dict create]
+set south_columns [dict create]
+foreach inst $rising {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$y >= $split_y} {
+    dict lappend north_columns [expr {$x / $column_width}] [list $y $inst]
+  } else {
+    dict lappend south_columns [expr {$x / $column_width}] [list $y $inst]
+  }
+}
+set loop {}
+set previous_y ""
+foreach {columns direction} [list $north_columns -increasing $south_columns -decreasing] {
+  foreach column [lsort -integer $direction [dict keys $columns]] {
+    set sweep [lsort -integer -index 0 [dict get $columns $column]]
+    set low [lindex $sweep 0 0]
+    set high [lindex $sweep end 0]
+    if {$previous_y eq "" || abs($previous_y - $high) < abs($previous_y - $low)} {
+      set sweep [lreverse $sweep]
+    }
+    foreach item $sweep {
+      lappend loop [lindex $item 1]
+    }
+    set previous_y [lindex $sweep end 0]
+  }
+}
+
+# Deal the loop round-robin over the chains
+# Falling-edge flops go last, where only the lockup latch follows them.
+set loop [concat $loop $falling]
+set chain_flops [lrepeat $chains {}]
+set position 0
+foreach inst $loop {
+  lset chain_flops [expr {$position % $chains}] end+1 $inst
+  incr position
+}
+
+# Stitch each chain from scan_in through the engines to scan_out
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set lockups 0
+set total_length 0
+set longest 0
+set longest_at ""
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set in_term [$block findBTerm "scan_in\[$chain\]"]
+  set out_term [$block findBTerm "scan_out\[$chain\]"]
+  if {$in_term eq "NULL" || $out_term eq "NULL"} {
+    error "scan_stitch: no ports for chain $chain"
+  }
+  set hops {}
+
+  # Buffer the input port
+  if {[$in_term getNet] eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in_$chain"]
+    $in_term connect $port_net
+  }
+  set previous [odb::dbNet_create $block "scan_chain_${chain}_in"]
+  set buffer [port_buffer $block $buffer_master $in_term $previous]
+  set from [list [pin_centre [$buffer findITerm Y]] "scan_in\[$chain\]"]
+
+  # Chain the top's flops
+  foreach inst [lindex $chain_flops $chain] {
+    set si [$inst findITerm SI]
+    $si connect $previous
+    lappend hops [list {*}$from [pin_centre $si] [$inst getName]]
+    set qn [$inst findITerm QN]
+    if {[$qn getNet] eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+      $qn connect $net
+    }
+    set previous [$qn getNet]
+    set from [list [pin_centre $qn] [$inst getName]]
+  }
+
+  # Pass through the engines with a lockup latch in front of each
+  # The latch holds the launched bit for half a cycle on the launching side's
+  # clock, so hold into the next clock branch does not rest on skew. The
+  # first one takes the clock net of the top's last flop, the others the net
+  # on the clock pin of the engine that launches.
+  set last [lindex $chain_flops $chain end]
+  set clock [[$last findITerm CLK] getNet]
+  set launcher top
+  set box [$last getBBox]
+  set spot [list [$box xMin] [$box yMin]]
+  foreach {index engine} $engines {
+    set name "scan_lockup_chain${chain}_after_$launcher"
+    set latch_input $previous
+    set previous [lockup_latch $block $latch_master $name $clock $previous {*}$spot]
+    set latch [$block findInst $name]
+    lappend hops [list {*}$from [pin_centre [$latch findITerm D]] $name]
+    set from [list [pin_centre [$latch findITerm Q]] $name]
+    incr lockups
+
+    set engine_in [$engine findITerm "scan_in\[$chain\]"]
+    set tie_net [$engine_in getNet]
+    $engine_in disconnect
+    drop_tie $tie_net
+    $engine_in connect $previous
+    lappend hops [list {*}$from [pin_centre $engine_in] "[$engine getName]/scan_in\[$chain\]"]
+
+    set engine_out [$engine findITerm "scan_out\[$chain\]"]
+    if {[$engine_out getNet] eq "NULL"} {
+      set net [odb::dbNet_create $block "[$engine getName]_scan_out_$chain"]
+      $engine_out connect $net
+    }
+    set previous [$engine_out getNet]
+    set from [list [pin_centre $engine_out] "[$engine getName]/scan_out\[$chain\]"]
+
+    # Place the next latch in the spine next to this engine's scan output
+    lassign [pin_centre $engine_out] x y
+    set box [$engine getBBox]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - 2 * $dbu - $row_height}]
+    } else {
+      set y [expr {[$box yMax] + 2 * $dbu}]
+    }
+    set spot [list $x $y]
+    set clock [[$engine findITerm clk] getNet]
+    set launcher "engine$index"
+  }
+
+  # Drive the output port from the last engine and drop its tie cell
+  set port_net [$out_term getNet]
+  set driver NULL
+  if {$port_net ne "NULL"} {
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+  }
+  if {$driver ne "NULL" && [regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} {
+    set buffer [$driver getInst]
+    set buffer_input [$buffer findITerm A]
+    set old [$buffer_input getNet]
+    $buffer_input connect $previous
+    drop_tie $old
+  } else {
+    if {$driver ne "NULL"} {
+      set tie [$driver getInst]
+      $driver disconnect
+      if {[regexp {^TIE} [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+      }
+    }
+    if {$port_net eq "NULL"} {
+      set port_net [odb::dbNet_create $block "scan_out_$chain"]
+      $out_term connect $port_net
+    }
+    set buffer [port_buffer $block $buffer_master $out_term $previous]
+  }
+  lappend hops [list {*}$from [pin_centre [$buffer findITerm A]] "scan_out\[$chain\]"]
+
+  # Measure the stitch
+  set length 0
+  set chain_longest 0
+  foreach hop $hops {
+    lassign $hop start source end sink
+    set distance [expr {abs([lindex $start 0] - [lindex $end 0]) + abs([lindex $start 1] - [lindex $end 1])}]
+    incr length $distance
+    if {$distance > $chain_longest} {
+      set chain_longest $distance
+    }
+    if {$distance > $longest} {
+      set longest $distance
+      set longest_at "$source to $sink"
+    }
+  }
+  incr total_length $length
+  puts [format "scan_stitch: chain %d has %d top flops and %d engines, %.0f um of stitch, longest hop %.1f um" \
+    $chain [llength [lindex $chain_flops $chain]] [expr {[llength $engines] / 2}] \
+    [expr {double($length) / $dbu}] [expr {double($chain_longest) / $dbu}]]
+}
+puts [format "scan_stitch: %d lockup latches, %.0f um of stitch in all, longest hop %.1f um (%s)" \
+  $lockups [expr {double($total_length) / $dbu}] [expr {double($longest) / $dbu}] $longest_at]
