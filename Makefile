@@ -47,3 +47,10 @@ check-engine-placed: engine-place
 # The same check on a broken copy, which must fail there
 check-engine-placed-demo: engine-place
 	tests/check_placed_bad.sh build/pfe_engine/placed.odb
+
+# Full sign-off: every level to GDS, both signoff runs and the own checks on
+# the final layouts, with a summary of every item
+SIGNOFF_JOBS ?= 4
+
+signoff:
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff_all.sh

@@ -7,7 +7,7 @@ CHECKS_TOP_DB ?= $(CHECKS_REPO)/build/pfe_top/placed.odb
 CHECKS_JOBS ?= 2
 
 .PHONY: checks check-scan-engine check-scan-top check-reset-x check-reset-engine check-reset-top check-vt-engine check-vt-design \
-	check-demos check-demo-scan check-demo-reset check-demo-vt
+	check-demos check-demo-scan check-demo-scan-top check-demo-reset check-demo-vt
 
 checks: check-scan-engine check-reset-x check-vt-engine
 
@@ -37,13 +37,120 @@ check-vt-design:
 	$(CHECKS_REPO)/scripts/vt_share.py $(CHECKS_TOP_DB) --engine $(CHECKS_ENGINE_DB) --copies 8
 
 # Each check failing on a broken input
-check-demos: check-demo-scan check-demo-reset check-demo-vt
+check-demos: check-demo-scan check-demo-scan-top check-demo-reset check-demo-vt
 
 check-demo-scan:
 	$(CHECKS_REPO)/tests/scan_broken_chain.sh $(CHECKS_ENGINE_DB) pfe_engine
+
+check-demo-scan-top: check-scan-engine
+	SCAN_DEMO_WORK=$(CHECKS_WORK)/demo_scan_pfe_top CHECKS_JOBS=$(CHECKS_JOBS) \
+	  $(CHECKS_REPO)/tests/scan_broken_chain_top.sh $(CHECKS_TOP_DB) $(CHECKS_WORK)/scan_pfe_engine/pfe_engine.v
 
 check-demo-reset:
 	$(CHECKS_REPO)/tests/reset_missing.sh
 
 check-demo-vt:
 	$(CHECKS_REPO)/tests/vt_share_over.sh
+
+# Checks on the final layouts
+# The netlists and parasitics are those of the sign-off runs, which make
+# signoff leaves in build/signoff/NAME. {corner} stands for SS, TT and FF.
+FINAL_ENGINE_ODB ?= $(CHECKS_REPO)/build/pfe_engine/results/asap7/pfe_engine/base/6_final.odb
+FINAL_TOP_ODB ?= $(CHECKS_REPO)/build/pfe_top/orfs/results/asap7/pfe_top/base/6_final.odb
+FINAL_ENGINE_LEF ?= $(CHECKS_REPO)/build/pfe_engine/views/pfe_engine.lef
+FINAL_ENGINE_RUN ?= $(CHECKS_REPO)/build/signoff/pfe_engine
+FINAL_TOP_RUN ?= $(CHECKS_REPO)/build/signoff/pfe_top
+FINAL_ENGINE_NETLIST ?= $(FINAL_ENGINE_RUN)/layout/final.v
+FINAL_TOP_NETLIST ?= $(FINAL_TOP_RUN)/layout/final.v
+FINAL_ENGINE_SPEF ?= $(FINAL_ENGINE_RUN)/parasitics/{corner}.spef
+FINAL_TOP_SPEF ?= $(FINAL_TOP_RUN)/parasitics/{corner}.spef
+FINAL_WORK ?= $(CHECKS_REPO)/build/own_checks
+FINAL_CORNERS ?= SS,TT,FF
+FINAL_ENGINES ?= 0 1 2 3 4 5 6 7
+FINAL_THREADS ?= 4
+FINAL_CPUS ?= 0-3
+FINAL_STA = --corners $(FINAL_CORNERS) --threads $(FINAL_THREADS) --parallel 2 --cpus $(FINAL_CPUS)
+FINAL_BLOCKS = $(foreach engine,$(FINAL_ENGINES),--block 'u_engine_$(engine)=$(FINAL_ENGINE_SPEF)')
+FINAL_PYTHON_ODB = taskset -c $(FINAL_CPUS) openroad -no_init -no_splash -threads 1 -exit -python
+
+.PHONY: final-checks final-skew-engine final-skew-top final-timing final-utilization final-channels final-m6-bands \
+	final-reset-engine final-reset-top final-vt-engine final-vt-top final-vt-design final-scan-engine final-scan-top \
+	check-demo-skew check-demo-timing check-demo-utilization check-demo-channels check-demo-bands check-demo-reset-netlist
+
+final-checks: final-skew-engine final-skew-top final-timing final-utilization final-channels final-m6-bands \
+	final-reset-engine final-reset-top final-vt-engine final-vt-top final-vt-design final-scan-engine final-scan-top
+
+# Clock skew of the engine alone, and across the hierarchy
+final-skew-engine:
+	$(CHECKS_REPO)/scripts/clock_skew.py --top pfe_engine --netlist $(FINAL_ENGINE_NETLIST) --spef '$(FINAL_ENGINE_SPEF)' \
+	  --sdc $(CHECKS_REPO)/constraints/pfe_engine.sdc --out $(FINAL_WORK)/sta_pfe_engine $(FINAL_STA) \
+	  --limit-skew 80 --limit-port 40
+
+final-skew-top:
+	$(CHECKS_REPO)/scripts/clock_skew.py --top pfe_top --netlist $(FINAL_TOP_NETLIST) --netlist $(FINAL_ENGINE_NETLIST) \
+	  --spef '$(FINAL_TOP_SPEF)' $(FINAL_BLOCKS) --sdc $(CHECKS_REPO)/constraints/pfe_top.sdc \
+	  --out $(FINAL_WORK)/sta_pfe_top $(FINAL_STA) --limit-skew 100 --limit-port 40 --block-limit-skew 80
+
+# Flat setup and hold across the hierarchy, from the same sessions as the top's skew
+final-timing:
+	$(CHECKS_REPO)/scripts/flat_timing.py --top pfe_top --netlist $(FINAL_TOP_NETLIST) --netlist $(FINAL_ENGINE_NETLIST) \
+	  --spef '$(FINAL_TOP_SPEF)' $(FINAL_BLOCKS) --sdc $(CHECKS_REPO)/constraints/pfe_top.sdc \
+	  --out $(FINAL_WORK)/sta_pfe_top $(FINAL_STA)
+
+# Engine utilization and the top's channels
+final-utilization:
+	$(FINAL_PYTHON_ODB) $(CHECKS_REPO)/scripts/engine_utilization.py $(FINAL_ENGINE_ODB)
+
+final-channels:
+	$(FINAL_PYTHON_ODB) $(CHECKS_REPO)/scripts/top_channels.py $(FINAL_TOP_ODB)
+
+# Reserved M6 bands in the engine's database and abstract
+final-m6-bands:
+	$(FINAL_PYTHON_ODB) $(CHECKS_REPO)/scripts/m6_bands.py $(FINAL_ENGINE_ODB) --lef $(FINAL_ENGINE_LEF)
+
+# Unknown control outputs after reset in the final netlists
+final-reset-engine:
+	taskset -c $(FINAL_CPUS) $(CHECKS_REPO)/scripts/reset_xcheck.py pfe_engine --netlist $(FINAL_ENGINE_NETLIST) \
+	  --out $(FINAL_WORK)/reset_pfe_engine
+
+final-reset-top:
+	taskset -c $(FINAL_CPUS) $(CHECKS_REPO)/scripts/reset_xcheck.py pfe_top --netlist $(FINAL_TOP_NETLIST) \
+	  --block pfe_engine=$(FINAL_ENGINE_NETLIST) --out $(FINAL_WORK)/reset_pfe_top
+
+# SLVT share of each level and of the whole design
+final-vt-engine:
+	$(CHECKS_REPO)/scripts/vt_share.py $(FINAL_ENGINE_ODB)
+
+final-vt-top:
+	$(CHECKS_REPO)/scripts/vt_share.py $(FINAL_TOP_ODB)
+
+final-vt-design:
+	$(CHECKS_REPO)/scripts/vt_share.py $(FINAL_TOP_ODB) --engine $(FINAL_ENGINE_ODB) --copies 8
+
+# Scan shift through every chain of the final netlists
+final-scan-engine:
+	taskset -c $(FINAL_CPUS) $(CHECKS_REPO)/scripts/scan_shift.py $(FINAL_ENGINE_NETLIST) pfe_engine \
+	  --out $(FINAL_WORK)/scan_pfe_engine --jobs $(FINAL_THREADS)
+
+final-scan-top:
+	taskset -c $(FINAL_CPUS) $(CHECKS_REPO)/scripts/scan_shift.py $(FINAL_TOP_NETLIST) pfe_top \
+	  --out $(FINAL_WORK)/scan_pfe_top --jobs $(FINAL_THREADS) --block pfe_engine=$(FINAL_ENGINE_NETLIST)
+
+# Each final check failing on a broken input
+check-demo-skew:
+	OWN_CHECK_CPUS=$(FINAL_CPUS) $(CHECKS_REPO)/tests/skew_late_register.sh $(FINAL_ENGINE_NETLIST) '$(FINAL_ENGINE_SPEF)'
+
+check-demo-timing:
+	OWN_CHECK_CPUS=$(FINAL_CPUS) $(CHECKS_REPO)/tests/flat_timing_slow_path.sh $(FINAL_ENGINE_NETLIST) '$(FINAL_ENGINE_SPEF)'
+
+check-demo-utilization:
+	taskset -c $(FINAL_CPUS) $(CHECKS_REPO)/tests/utilization_extra_macro.sh $(FINAL_ENGINE_ODB)
+
+check-demo-channels:
+	taskset -c $(FINAL_CPUS) $(CHECKS_REPO)/tests/channel_moved_engine.sh $(FINAL_TOP_ODB)
+
+check-demo-bands:
+	taskset -c $(FINAL_CPUS) $(CHECKS_REPO)/tests/m6_band_wire.sh $(FINAL_ENGINE_ODB) $(FINAL_ENGINE_LEF)
+
+check-demo-reset-netlist:
+	taskset -c $(FINAL_CPUS) $(CHECKS_REPO)/tests/reset_netlist_unreset.sh $(FINAL_ENGINE_NETLIST)

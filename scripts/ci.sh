@@ -33,8 +33,8 @@ verdict_ok() {
 rm -f "$log"/*.result
 
 # Start the function checks of both levels beside the flow
-step engine_function signoff_step signoff/pfe_engine.toml --only lock,design,bench,mutants -j 3 --out build/ci/signoff_engine_function &
-step top_function signoff_step signoff/pfe_top.toml --only lock,design,bench,mutants -j 3 --out build/ci/signoff_top_function &
+step engine_function signoff_step signoff/pfe_engine.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/signoff_engine_function &
+step top_function signoff_step signoff/pfe_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/signoff_top_function &
 
 # Reference model and own checks
 step model python3 -m unittest discover -s model -p 'test_*.py'
