@@ -34,7 +34,9 @@ ENGINE_CTS_INPUTS = $(ENGINE_WORK)/place.stamp $(ENGINE_CONFIG) $(ENGINE_LAYOUT_
 	$(ENGINE_REPO)/constraints/pfe_engine.sdc \
 	$(addprefix $(ENGINE_REPO)/flow/pfe_engine/,parasitics.tcl cts_pre.tcl cts_post.tcl stage_report.tcl)
 ENGINE_ROUTE_INPUTS = $(ENGINE_WORK)/cts.stamp $(ENGINE_LAYOUT_CONFIG) $(ENGINE_REPO)/flow/pfe_engine/global_route_report.tcl
-ENGINE_FINAL_INPUTS = $(ENGINE_WORK)/route.stamp $(ENGINE_REPO)/flow/pfe_engine/final_report.tcl
+ENGINE_ECO_INPUTS = $(ENGINE_WORK)/route.stamp $(ENGINE_REPO)/flow/pfe_engine/eco.tcl \
+	$(ENGINE_REPO)/constraints/pfe_engine.sdc
+ENGINE_FINAL_INPUTS = $(ENGINE_WORK)/eco.stamp $(ENGINE_REPO)/flow/pfe_engine/final_report.tcl
 ENGINE_VIEWS_INPUTS = $(ENGINE_WORK)/final.stamp $(ENGINE_REPO)/constraints/pfe_engine.sdc \
 	$(ENGINE_REPO)/flow/pfe_engine/views.tcl $(ENGINE_REPO)/flow/pfe_engine/open_bands.py
 ENGINE_VIEWS = $(ENGINE_WORK)/views
@@ -57,7 +59,7 @@ define engine_stage
 	test -f $(ENGINE_WORK)/$(1).stamp
 endef
 
-.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-route engine-final engine-views \
+.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-route engine-eco engine-final engine-views \
 	engine-timing engine-picture engine-abstract engine-check engine-check-demo
 
 engine-synth:
@@ -90,10 +92,19 @@ engine-cts: engine-place
 engine-route: engine-cts
 	$(call engine_stage,route,$(ENGINE_ROUTE_INPUTS),\
 	  $(ENGINE_ORFS_LAYOUT) clean_route && \
-	  $(ENGINE_ORFS_LAYOUT) do-route)
+	  $(ENGINE_ORFS_LAYOUT) do-route && \
+	  cp $(ENGINE_RESULTS)/5_route.odb $(ENGINE_RESULTS)/5_route_routed.odb)
 	@grep -h '^engine_report:' $(ENGINE_WORK)/logs/asap7/pfe_engine/base/5_1_grt.log
 
-engine-final: engine-route
+# Timing ECO on the routed database by flavour swaps, which need no new routing
+engine-eco: engine-route
+	$(call engine_stage,eco,$(ENGINE_ECO_INPUTS),\
+	  cd $(ENGINE_REPO) && ENGINE_RESULTS=$(ENGINE_RESULTS) ENGINE_SDC=$(ENGINE_REPO)/constraints/pfe_engine.sdc \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(ENGINE_CORES) flow/pfe_engine/eco.tcl \
+	  > $(ENGINE_WORK)/eco.log 2>&1 || { tail -20 $(ENGINE_WORK)/eco.log; exit 1; })
+	@grep -h '^eco:' $(ENGINE_WORK)/eco.log
+
+engine-final: engine-eco
 	$(call engine_stage,final,$(ENGINE_FINAL_INPUTS),\
 	  $(ENGINE_ORFS_LAYOUT) clean_finish && \
 	  $(ENGINE_ORFS_LAYOUT) do-final && \

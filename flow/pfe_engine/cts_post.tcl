@@ -77,10 +77,10 @@ proc centre {box} {
 # Split the wide leaf nets
 # Global routing keeps only the upper clock nets on M4 to M6 and routes the
 # leaf nets on M2 and M3, where a leaf net that spans 40 um detours and its
-# registers arrive up to 100 ps late. Each leaf net wider than 20 um is
-# therefore split in two along its longer side, with a copy of its buffer,
-# and every leaf buffer stands in the middle of its registers. Dummy loads
-# move along with the buffer.
+# registers arrive up to 100 ps late. Each leaf net wider than 20 um, even
+# one with two registers, is therefore split in two along its longer side,
+# with a copy of its buffer, and every leaf buffer stands in the middle of
+# its registers. Dummy loads move along with the buffer.
 proc leaf_loads {inst} {
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL"} {
@@ -132,7 +132,7 @@ while {[llength $queue]} {
   set inst [lindex $queue 0]
   set queue [lrange $queue 1 end]
   set loads [leaf_loads $inst]
-  if {![llength $loads] || [llength [lindex $loads 0]] < 2} {
+  if {![llength $loads] || ![llength [lindex $loads 0]]} {
     continue
   }
   lassign $loads registers dummies
@@ -145,7 +145,7 @@ while {[llength $queue]} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {max($width, $height) > 20 * $dbu && [llength $registers] >= 4} {
+  if {max($width, $height) > 20 * $dbu && [llength $registers] >= 2} {
     set index [expr {$width > $height ? 0 : 1}]
     set order [lsort -integer -index 1 [lmap iterm $registers {list $iterm [lindex [centre [$iterm getBBox]] $index]}]]
     set half [expr {[llength $order] / 2}]
@@ -482,11 +482,16 @@ proc add_buffer {x y} {
 # for each um of wire, and each um away costs 0.2 ps, to keep the wires short.
 set macro_lead 30
 set stage_delay 25.0
+
+# Space the chain's buffers at most 50 um apart up to the channel
+# A single buffer driving 270 um gave 250 ps of slew at the macro pin.
+set repeater_distance 50.0
 lassign [register_groups] groups means
 set target [expr {[dict get $means slow] - $macro_lead}]
 set taps [clock_taps $block]
 set ::macro_buffer_index 0
 set chains {}
+set minimum {}
 foreach cluster $clusters {
   lassign $cluster members pin_x pin_y
   set best ""
@@ -494,7 +499,8 @@ foreach cluster $clusters {
     lassign $tap driver time
     lassign [centre [$driver getBBox]] x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set count [expr {max(2, int(round(($target - $time - 15 - 0.6 * $distance) / $stage_delay)))}]
+    set count [expr {max(2, int(ceil($distance / $repeater_distance)) + 1, \
+      int(round(($target - $time - 15 - 0.6 * $distance) / $stage_delay)))}]
     set error [expr {abs($time + $count * $stage_delay + 15 + 0.6 * $distance - $target)}]
     set cost [expr {$error + 0.2 * $distance + 2 * $count}]
     if {$best eq "" || $cost < $best_cost} {
@@ -508,12 +514,15 @@ foreach cluster $clusters {
   lassign [centre [$best getBBox]] tap_x tap_y
   set chain [list [add_buffer $tap_x $tap_y]]
   for {set step 1} {$step < $best_count} {incr step} {
-    lappend chain [add_buffer $pin_x $pin_y]
+    set fraction [expr {min(1.0, $step * $repeater_distance / max($best_distance, 1.0))}]
+    lappend chain [add_buffer [expr {int($tap_x + $fraction * ($pin_x - $tap_x))}] \
+      [expr {int($tap_y + $fraction * ($pin_y - $tap_y))}]]
   }
   set pins [lmap macro $members {$macro findITerm clk}]
   set tap_net [[$best findITerm Y] getNet]
   connect_chain $tap_net $chain $pins
   lappend chains [list $tap_net $chain $pins $pin_x $pin_y]
+  lappend minimum [expr {int(ceil($best_distance / $repeater_distance)) + 1}]
   puts [format "cts_post: %s fed from %s at %.0f ps, %.0f um away, %d buffers" \
     [join [lmap macro $members {$macro getName}]] [$best getName] $best_time $best_distance $best_count]
 }
@@ -531,7 +540,7 @@ for {set round 0} {$round < 3} {incr round} {
     set error [expr {$time - $target}]
     if {$error < -$stage_delay / 2} {
       lappend chain [add_buffer $pin_x $pin_y]
-    } elseif {$error > $stage_delay / 2 && [llength $chain] > 2} {
+    } elseif {$error > $stage_delay / 2 && [llength $chain] > max(2, [lindex $minimum $index])} {
       set removed [lindex $chain end]
       set chain [lrange $chain 0 end-1]
       release [$removed findITerm A] $tap_net
