@@ -99,10 +99,12 @@ engine-route: engine-cts
 # Timing ECO on the routed database by flavour swaps, which need no new routing
 engine-eco: engine-route
 	$(call engine_stage,eco,$(ENGINE_ECO_INPUTS),\
-	  cd $(ENGINE_REPO) && ENGINE_RESULTS=$(ENGINE_RESULTS) ENGINE_SDC=$(ENGINE_REPO)/constraints/pfe_engine.sdc \
-	  $(OPENROAD_EXE) -exit -no_init -threads $(ENGINE_CORES) flow/pfe_engine/eco.tcl \
-	  > $(ENGINE_WORK)/eco.log 2>&1 || { tail -20 $(ENGINE_WORK)/eco.log; exit 1; })
-	@grep -h '^eco:' $(ENGINE_WORK)/eco.log
+	  cd $(ENGINE_REPO) && for step in choose apply; do \
+	    ECO_STEP=$$step ENGINE_RESULTS=$(ENGINE_RESULTS) ENGINE_SDC=$(ENGINE_REPO)/constraints/pfe_engine.sdc \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(ENGINE_CORES) flow/pfe_engine/eco.tcl \
+	    > $(ENGINE_WORK)/eco_$$step.log 2>&1 || { tail -20 $(ENGINE_WORK)/eco_$$step.log; exit 1; }; \
+	  done)
+	@grep -h '^eco:' $(ENGINE_WORK)/eco_choose.log $(ENGINE_WORK)/eco_apply.log
 
 engine-final: engine-eco
 	$(call engine_stage,final,$(ENGINE_FINAL_INPUTS),\

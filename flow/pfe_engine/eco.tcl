@@ -28,12 +28,40 @@ set ::clock_tree_built 1
 set ::env(SCAN_EN_FREE) 1
 read_sdc $::env(ENGINE_SDC)
 
+# Apply the swaps of the first session to a fresh copy
+# Extraction drops the router's patches from the database, so the session
+# that extracts and chooses the swaps never writes it. This one reads the
+# routed database again, swaps the masters and writes it.
+if {$::env(ECO_STEP) eq "apply"} {
+  set count 0
+  set file [open $results/5_eco_swaps.txt]
+  while {[gets $file line] >= 0} {
+    lassign $line name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $name"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr count
+  }
+  close $file
+  puts "eco: applied $count swaps"
+  write_db $results/5_route.odb
+  exit
+}
+
 # Extract the routed wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/5_eco.spef
 read_spef -corner slow $results/5_eco.spef
 read_spef -corner fast $results/5_eco.spef
+
+# Record every cell's master
+set original [dict create]
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] [[$inst getMaster] getName]
+}
 
 proc report_slack {label} {
   puts [format "eco: %s setup %.1f ps (slow), hold %.1f ps (fast), %.1f ps (slow)" $label \
@@ -75,63 +103,78 @@ proc path_cells {path_end {flops 0}} {
 }
 
 # Speed up setup paths with SLVT cells
-set swapped 0
-for {set round 0} {$round < 6} {incr round} {
-  if {[sta::worst_slack -max -corner slow] >= $setup_target} {
-    break
-  }
-  # Collect the cells before any swap, since a swap ends the path objects
-  set cells {}
-  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
-      -endpoint_path_count 4 -slack_max $setup_target] {
-    lappend cells {*}[path_cells $path_end]
-  }
-  set changed 0
-  foreach cell [lsort -unique $cells] {
-    set master [flavour $cell SL]
-    if {$master ne ""} {
-      replace_cell $cell $master
-      incr changed
+proc fix_setup {} {
+  global setup_target swapped
+  for {set round 0} {$round < 6} {incr round} {
+    if {[sta::worst_slack -max -corner slow] >= $setup_target} {
+      break
+    }
+    # Collect the cells before any swap, since a swap ends the path objects
+    set cells {}
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+        -endpoint_path_count 4 -slack_max $setup_target] {
+      lappend cells {*}[path_cells $path_end]
+    }
+    set changed 0
+    foreach cell [lsort -unique $cells] {
+      set master [flavour $cell SL]
+      if {$master ne ""} {
+        replace_cell $cell $master
+        incr changed
+      }
+    }
+    incr swapped $changed
+    report_slack "setup round $round, $changed cells to SLVT"
+    if {!$changed} {
+      break
     }
   }
-  incr swapped $changed
-  report_slack "setup round $round, $changed cells to SLVT"
-  if {!$changed} {
-    break
-  }
 }
+set swapped 0
+fix_setup
 
 # Slow down hold paths where setup has room
-# A cell goes one flavour slower (SLVT to LVT, LVT to RVT) when every path
-# through it keeps 30 ps of setup slack at the slow corner.
+# Each failing path gets one cell a flavour slower (SLVT to LVT, LVT to RVT),
+# the one with the most setup slack at the slow corner, and only with 60 ps
+# of it. The timer's worst setup slack is not trusted after a swap in this
+# session (it once read -984 ps where the extracted final read -19 ps), so
+# every swap rests on the slack before it.
 for {set round 0} {$round < 6} {incr round} {
   if {[sta::worst_slack -min -corner fast] >= $hold_target} {
     break
   }
-  set cells {}
+  # Collect the cells before reading slacks, which ends the path objects
+  set paths {}
   foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 200 \
       -endpoint_path_count 4 -slack_max $hold_target] {
-    lappend cells {*}[path_cells $path_end 1]
+    lappend paths [path_cells $path_end 1]
   }
-  set changed 0
-  foreach cell [lsort -unique $cells] {
-    set old [[[sta::sta_to_db_inst $cell] getMaster] getName]
-    set master [flavour $cell [expr {[string match *_SL $old] ? "L" : "R"}]]
-    if {$master eq ""} {
-      continue
+  set choices [dict create]
+  foreach cells $paths {
+    set best ""
+    set best_slack 60.0
+    foreach cell $cells {
+      set old [[[sta::sta_to_db_inst $cell] getMaster] getName]
+      set master [flavour $cell [expr {[string match *_SL $old] ? "L" : "R"}]]
+      if {$master eq ""} {
+        continue
+      }
+      set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+      set slack [get_property $output slack_max]
+      if {$slack > $best_slack} {
+        set best $cell
+        set best_slack $slack
+        set best_master $master
+      }
     }
-    set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
-    if {[get_property $output slack_max] < 30.0} {
-      continue
+    if {$best ne ""} {
+      dict set choices $best $best_master
     }
-    set setup [sta::worst_slack -max -corner slow]
+  }
+  dict for {cell master} $choices {
     replace_cell $cell $master
-    if {[sta::worst_slack -max -corner slow] < min($setup_target, $setup)} {
-      replace_cell $cell $old
-      continue
-    }
-    incr changed
   }
+  set changed [dict size $choices]
   incr swapped $changed
   report_slack "hold round $round, $changed cells slower"
   if {!$changed} {
@@ -139,7 +182,17 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 
-# Save the database for the final stage
-puts "eco: $swapped cells swapped"
+# Repair setup again where a slower cell took too much
+fix_setup
+
+# Record the swaps for the second session
+set file [open $results/5_eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $original $name] && [dict get $original $name] ne [[$inst getMaster] getName]} {
+    puts $file [list $name [[$inst getMaster] getName]]
+  }
+}
+close $file
+puts "eco: $swapped swaps in all"
 report_slack "after ECO"
-write_db $results/5_route.odb
