@@ -2,9 +2,15 @@
 
 TOP_BUILD := build/pfe_top
 TOP_STAMPS := $(TOP_BUILD)/stamps
-TOP_CORES := 4
-ENGINE_LEF ?= build/pfe_engine/abstract/pfe_engine.lef
-ENGINE_LIB ?= build/pfe_engine/abstract/pfe_engine_slow.lib
+TOP_CORES := 6
+
+# Engine views: the final ones once the engine flow has written them, the
+# placed engine's abstract until then
+TOP_ENGINE_VIEWS ?= $(if $(wildcard build/pfe_engine/views/pfe_engine.lef),build/pfe_engine/views,build/pfe_engine/abstract)
+ENGINE_LEF ?= $(TOP_ENGINE_VIEWS)/pfe_engine.lef
+ENGINE_LIB ?= $(TOP_ENGINE_VIEWS)/pfe_engine_slow.lib
+ENGINE_FAST_LIB ?= $(TOP_ENGINE_VIEWS)/pfe_engine_fast.lib
+ENGINE_GDS ?= build/pfe_engine/results/asap7/pfe_engine/base/6_final.gds
 TOP_NETLIST ?=
 
 # The platform overwrites DONT_USE_CELLS, so the lists are given on the
@@ -22,6 +28,12 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(TOP_CORES) \
   $(if $(TOP_NETLIST),SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)))
 TOP_RESULTS = $(TOP_BUILD)/orfs/results/asap7/pfe_top/base
+TOP_LOGS = $(TOP_BUILD)/orfs/logs/asap7/pfe_top/base
+
+# From the clock tree on, the flow reads layout.mk, which adds its settings to
+# config.mk, so the earlier stages keep their inputs.
+TOP_ORFS_LAYOUT = $(TOP_ORFS) DESIGN_CONFIG=$(abspath flow/pfe_top/layout.mk) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+  ENGINE_FAST_LIB=$(abspath $(ENGINE_FAST_LIB)) ENGINE_GDS=$(abspath $(ENGINE_GDS))
 
 # Inputs of each stage, hashed by content
 TOP_INPUTS.synth = $(sort $(wildcard rtl/top/*.sv rtl/common/*.sv)) constraints/pfe_top.sdc \
@@ -32,18 +44,30 @@ TOP_INPUTS.place = $(TOP_BUILD)/floorplan.odb flow/pfe_top/config.mk constraints
   flow/common/connect_supplies.tcl
 TOP_INPUTS.ir-grid = $(TOP_BUILD)/floorplan.odb flow/pfe_top/ir_grid.tcl flow/pfe_top/ir_map.py
 TOP_INPUTS.picture = $(TOP_BUILD)/placed.odb flow/pfe_top/picture.py
+TOP_INPUTS.cts = $(TOP_BUILD)/placed.odb flow/pfe_top/config.mk flow/pfe_top/layout.mk constraints/pfe_top.sdc \
+  $(addprefix flow/pfe_top/,parasitics.tcl clock_procs.tcl cts_pre.tcl cts_post.tcl stage_report.tcl) \
+  $(ENGINE_LIB) $(ENGINE_FAST_LIB)
+TOP_INPUTS.route = $(TOP_BUILD)/cts.odb flow/pfe_top/global_route_prepare.tcl flow/pfe_top/global_route_report.tcl
+TOP_INPUTS.final = $(TOP_BUILD)/routed.odb flow/pfe_top/final_prepare.tcl flow/pfe_top/final_report.tcl $(ENGINE_GDS)
+TOP_INPUTS.routed-picture = $(TOP_BUILD)/final/6_final.odb flow/pfe_top/picture.py
 
-.PHONY: top-synth top-floorplan top-place top-ir-grid top-picture top-clean FORCE
+.PHONY: top-synth top-floorplan top-place top-ir-grid top-picture top-cts top-route top-final top-routed-picture \
+  top-clean FORCE
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/placed.odb
 top-ir-grid: $(TOP_BUILD)/ir_grid/summary.txt
 top-picture: $(TOP_BUILD)/placed.png
+top-cts: $(TOP_BUILD)/cts.odb
+top-route: $(TOP_BUILD)/routed.odb
+top-final: $(TOP_BUILD)/final/6_final.odb
+top-routed-picture: $(TOP_BUILD)/routed.png
 
 # Rewrite a stage's stamp only when the hash of its inputs changes
 $(TOP_STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(abspath $(ENGINE_LEF) $(ENGINE_LIB)) $(TOP_DONT_USE_SYNTH) $(TOP_DONT_USE)"; sha256sum $(TOP_INPUTS.$*) | cut -c1-64; } \
+	@{ echo "$(abspath $(ENGINE_LEF) $(ENGINE_LIB)) $(TOP_DONT_USE_SYNTH) $(TOP_DONT_USE) $(if $(filter cts route final,$*),$(abspath $(ENGINE_FAST_LIB)) $(FLOW_HOME))"; \
+	  sha256sum $(TOP_INPUTS.$*) | cut -c1-64; } \
 	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "pfe_top: $* inputs changed"; fi
 
@@ -52,6 +76,10 @@ $(TOP_STAMPS)/floorplan.hash: $(TOP_INPUTS.floorplan)
 $(TOP_STAMPS)/place.hash: $(TOP_INPUTS.place)
 $(TOP_STAMPS)/ir-grid.hash: $(TOP_INPUTS.ir-grid)
 $(TOP_STAMPS)/picture.hash: $(TOP_INPUTS.picture)
+$(TOP_STAMPS)/cts.hash: $(TOP_INPUTS.cts)
+$(TOP_STAMPS)/route.hash: $(TOP_INPUTS.route)
+$(TOP_STAMPS)/final.hash: $(TOP_INPUTS.final)
+$(TOP_STAMPS)/routed-picture.hash: $(TOP_INPUTS.routed-picture)
 
 # Synthesis with the engine as a black box
 $(TOP_BUILD)/synth.v: $(TOP_STAMPS)/synth.hash
@@ -72,6 +100,41 @@ $(TOP_BUILD)/placed.odb: $(TOP_STAMPS)/place.hash
 	@echo "pfe_top: placement"
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-place
 	cp $(TOP_RESULTS)/3_place.odb $@
+
+# Clock trunk, register tree, engine feed and repair
+$(TOP_BUILD)/cts.odb: $(TOP_STAMPS)/cts.hash
+	@echo "pfe_top: clock tree"
+	$(TOP_ORFS_LAYOUT) clean_cts
+	$(TOP_ORFS_LAYOUT) do-cts
+	cp $(TOP_RESULTS)/4_cts.odb $@
+	@grep -h '^top_report:\|^cts_post: .* round\|^cts_post: engine' $(TOP_LOGS)/4_1_cts.log
+
+# Global route with repair, then detailed route
+$(TOP_BUILD)/routed.odb: $(TOP_STAMPS)/route.hash
+	@echo "pfe_top: routing"
+	$(TOP_ORFS_LAYOUT) clean_route
+	$(TOP_ORFS_LAYOUT) do-5_1_grt
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_BUILD)/global_routed.odb
+	@grep -h '^top_report:' $(TOP_LOGS)/5_1_grt.log
+	$(TOP_ORFS_LAYOUT) do-route
+	cp $(TOP_RESULTS)/5_route.odb $@
+	@grep -h 'DRT-0199\|Total wire length' $(TOP_LOGS)/5_2_route.log | tail -3
+
+# Fill, extraction, final report and GDS with the engines merged in
+$(TOP_BUILD)/final/6_final.odb: $(TOP_STAMPS)/final.hash
+	@echo "pfe_top: final report and GDS"
+	@test -f $(ENGINE_GDS) || { echo "pfe_top: engine GDS $(ENGINE_GDS) is missing"; exit 1; }
+	$(TOP_ORFS_LAYOUT) clean_finish
+	$(TOP_ORFS_LAYOUT) do-final
+	$(TOP_ORFS_LAYOUT) do-gds
+	mkdir -p $(@D)
+	cp $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc) $(@D)/
+	@grep -h '^top_report:' $(TOP_LOGS)/6_report.log
+
+# Layout picture of the routed top
+$(TOP_BUILD)/routed.png: $(TOP_STAMPS)/routed-picture.hash
+	@echo "pfe_top: routed picture"
+	openroad -python -exit flow/pfe_top/picture.py $(TOP_BUILD)/final/6_final.odb $@ 2>&1 | grep '^picture:'
 
 # Grid-only static drop on the bump sites
 $(TOP_BUILD)/ir_grid/summary.txt: $(TOP_STAMPS)/ir-grid.hash
