@@ -52,3 +52,23 @@ The spread is still above the 80 ps target. The late registers are the
 clock nets run 150 to 190 um for spans of 60 um and carry up to 30 fF.
 Stronger drivers on those nets, or balancing again on global-route
 parasitics, are not tried yet.
+
+Routed
+------
+
+The third row's tree was routed with 8 threads (``make engine-route``),
+put through the ECO stage and finished (``make engine-views``). Detailed
+routing ended with no violation. The ECO script chose 192 flavour swaps:
+
+::
+
+   eco: routed setup -40.0 ps (slow), hold -5.1 ps (fast), 13.8 ps (slow)
+   eco: setup round 0, 59 cells to SLVT setup 3.1 ps (slow), hold -5.1 ps (fast), 13.8 ps (slow)
+   eco: hold round 0, 83 cells slower setup -19.2 ps (slow), hold 2.1 ps (fast), 14.3 ps (slow)
+   eco: setup round 0, 6 cells to SLVT setup 3.1 ps (slow), hold 2.5 ps (fast), 15.1 ps (slow)
+
+A ``signoff --only routing,lvs,electrical,slack,clocks`` run on the result
+passed routing, LVS, slack (setup +3.1 ps, hold +2.5 ps) and clocks, and
+failed electrical with 72 data pins over 320 ps at SS. The final report
+reads a register spread of 104.6 ps at SS and 74.6 ps at FF, still above
+the 80 ps target. The picture is ``engine_routed.png``.

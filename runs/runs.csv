@@ -5,3 +5,6 @@ top_ir_grid_1,floorplan grid,,,,,,,a37a49e
 top_placement_2,detailed place,+84.6,0,+19.6 (ideal clocks),,,3693,142c092
 engine_cts_1,global route,-308.7,-64746,-90.4 (FF),0,,3331,539251f
 engine_cts_2,detailed route (stopped; 15 violations),+3.7 (global route),0,+4.3 (FF),0,15,3471,7820ce6
+engine_route_1,detailed route,-10.2 (extracted),-17,-1.9 (FF),0,0,3471,e2af301
+engine_cts_3,detailed route and ECO,+3.1 (extracted),0,+2.5 (FF),0,0,3487,438f736
+engine_grid_1,global route (failed),,,,16,,,trial grid not kept

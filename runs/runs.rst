@@ -27,3 +27,9 @@ Records
   tree, lost at global route.
 - `top_placement_2 <top_placement_2.rst>`_: the top after the router was
   pipelined.
+- `engine_cts_3 <engine_cts_3.rst>`_: clock tree fixes for outlying leaf
+  registers and long macro chains, routed and put through the ECO stage.
+- `engine_route_1 <engine_route_1.rst>`_: the engine_cts_2 tree routed,
+  and the first whole signoff run of the engine.
+- `engine_grid_1 <engine_grid_1.rst>`_: a stronger engine grid, which met
+  the IR share in an estimate and overflowed global routing.

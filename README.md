@@ -9,54 +9,71 @@ the streams, broadcasts configuration packets and merges the candidates
 into one port. Each engine holds 16 `fakeram_256x64` banks and one
 `fakeram_256x128` context macro, 136 macros in all.
 
-![Placed engine, banks in two rows around the convergence strip, pins on the south edge](runs/engine_placed.png)
+![Routed engine, banks in two rows around the convergence strip, pins on the south edge](runs/engine_routed.png)
 
-The design is **not signed off**. Neither level is routed, and no full
-`signoff` run has been made yet.
+The design is **not signed off**. The engine is routed, passes timing,
+clocks, routing, DRC and LVS in `signoff`, and fails its static IR drop and
+data slew limits. The top is routed with no violation, but its final
+report, GDS and `signoff` run were not finished in this pass.
+
+RTL freeze is declared at commit 142c092, the last change to `rtl/`. After
+it, an RTL change needs a report, a review finding or a failing test as
+its reason.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Engine setup slack, SS 0.63 V 100 C, 5% OCV | >= 0 ps | +116.6 ps after placement, ideal clocks (estimate) | engine_placement_1 | a37a49e |
-| Top setup slack, same corner | >= 0 ps | +84.6 ps after placement, ideal clocks (estimate) | top_placement_2 | 142c092 |
-| Hold at SS and FF | >= 0 ps | engine +11.6 / +4.3 ps at global route (estimate); top not measured | engine_cts_2 | 7820ce6 |
+| Engine setup slack, SS 0.63 V 100 C, 5% OCV | >= 0 ps | +3.1 ps routed and extracted, after the ECO stage | engine_cts_3, signoff of the routed engine | 438f736 |
+| Engine hold slack, SS and FF | >= 0 ps | +15.1 / +2.5 ps routed and extracted | engine_cts_3 | 438f736 |
+| Top setup slack, same corner | >= 0 ps | +84.6 ps after placement, ideal clocks (estimate); routed top not timed | top_placement_2 | 142c092 |
 | Engine throughput, 64-byte segments | >= 100 Gb/s | 102.4 Gb/s | bench_1 | 480171a |
 | Top throughput, eight ports | >= 800 Gb/s | 819.2 Gb/s | bench_1 | 480171a |
 | Stream beat to first candidate | <= 8 cycles | 6 cycles | bench_1 | 480171a |
-| Engine utilization | 53% | 53.0% placed | engine_placement_1 | a37a49e |
+| Engine utilization | 53% | 53.0% placed, 54.9% routed | engine_cts_3 | 438f736 |
 | SLVT share of cells | <= 28% | 10.2% in the placed engine, 8.9% over the placed design | engine_placement_1, top_placement_2 | 142c092 |
 | Top channels | <= 12 um | 10 um, 12 um spine, by floorplan | top_placement_1 | a37a49e |
-| Clock skew, engine and hierarchy | <= 80 ps, <= 100 ps | engine 72.0 ps after the tree, 181.5 ps after global route (open); hierarchy not measured | engine_cts_2 | 7820ce6 |
-| Static IR drop at 1.25 times virus power | <= 3% per rail | top grid alone 0.82% / 0.93% with spread engine current, 3.80% / 3.85% with lumped current (open); engine not measured | top_ir_grid_1 | a37a49e |
+| Engine clock skew | <= 80 ps | 104.6 ps SS, 74.6 ps FF routed (open) | engine_cts_3 | 438f736 |
+| Hierarchy clock skew | <= 100 ps | 173.3 ps at FF at the top's global route (estimate, open) | top flow development | 40ac1e4 |
+| Engine static IR drop at virus load | <= 0.4% | 0.786% VDD, 0.800% VSS (open) | engine_route_1, engine_grid_1 | 438f736 |
+| Top static IR drop | <= 2.0% | grid-only 0.82% / 0.93% spread, 3.80% / 3.85% lumped (open) | top_ir_grid_1 | a37a49e |
 | Engine cells | plan 27,000 | 20,042 synthesized at `GROUPS` = 8 | engine_placement_1 | a37a49e |
-| Line and branch coverage | >= 90% | engine 99.4% / 98.6%, top 100% / 99.4% | bench_1 | 480171a |
+| Line and branch coverage | >= 90% | engine 99.4% / 98.6%, top 100% / 99.4%; in CI | bench_1 | 95e9599 |
 
-Figures from placement use ideal clocks, estimated wires and the macros'
-typical-only timing, so they are estimates. Runs are described in
-[runs/](runs/runs.rst).
+Figures from placement use ideal clocks and estimated wires, so they are
+estimates. Routed engine figures come from `signoff` runs of the routed
+engine of engine_cts_3 (SIGNOFF FAIL: electrical and ir). Runs are
+described in [runs/](runs/runs.rst).
 
 ## What is closed and what is open
 
 Closed: the specification, interface guide and review table; the Python
-reference model and its directed cases; full-size RTL of both levels; both
-benches pass every run on the RTL, with coverage above its bar and the
-engine's mutants all caught; the scan shift simulation of the placed
-engine, the four-state reset check of both levels, the SLVT count and the
-placed-database check, each also shown failing on a broken input; both levels are placed at the slow corner with positive slack,
-the top with the engines as macros.
+reference model and its directed cases; full-size RTL of both levels,
+frozen; both benches pass every run on the RTL, with coverage above its
+bar in CI and the mutants caught; scan stitched at both levels (the top's
+chains run through the engines with lockup latches, and its shift
+simulation passes on the placed top); the engine routed with no violation,
+with its GDS and hand-off views (`make engine-views`: LEF abstract with the
+M6 bands open, Liberty at each corner from its own session, netlist, SPEF,
+SDC); a flavour-swap ECO stage on the routed engine; the top's flow from
+placement through detailed routing; the own checks of the final layouts
+(flat timing, clock arrival, utilization, channels, M6 bands, reset on the
+netlists, SLVT share), each shown failing on a planted fault.
 
 Open:
 
-- The top's static drop reads 3.8% per rail when each engine's current is
-  lumped on its pins, against a share of 2.0% (top_ir_grid_1).
-- The engine's clock skew rises from 72 ps after the tree to 181.5 ps at
-  global route, because leaf clock nets route on M2 and M3
-  (engine_cts_2). Detailed routing was stopped with 15 violations.
-- Routing of the top, GDS, hand-off views, scan stitching at the top,
-  flat timing, the skew script and the full `signoff` runs.
+- The engine's static drop is twice its 0.4% share. A stronger grid met it
+  in an estimate but overflowed global routing (engine_grid_1).
+- 72 data pins of the engine are over the 320 ps slew limit at SS.
+- The engine's register skew is 104.6 ps against 80 ps (engine_cts_3).
+- The top's final report, GDS, flat timing, hierarchy skew and its full
+  `signoff` run. `runs/signoff.csv` holds the engine's run only.
+- The top's IR drop with the engines' current (top_ir_grid_1), and the
+  second IR window of review finding R11.
 
-Open items of the project's own checks stand in `signoff/pending`.
+Open items stand in `signoff/pending`. `make signoff` builds both levels,
+runs `signoff` at each with `--record` and then the own checks; it has not
+been run to its end yet.
 
 ## Tools
 
@@ -72,7 +89,7 @@ The test command, which `.ci/run` calls:
     make ci
 
 It runs the model's self-test, the four-state reset check,
-`signoff run --only lock,design,bench,mutants` at both levels beside the
+`signoff run --only lock,design,bench,coverage,mutants` at both levels beside the
 engine flow through placement, the placement, supply, floorplan and scan
 checks of the placed engine, the top's synthesis on the engine abstract,
 and `signoff run --early` at both levels, and ends with a line
