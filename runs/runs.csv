@@ -8,3 +8,4 @@ engine_cts_2,detailed route (stopped; 15 violations),+3.7 (global route),0,+4.3 
 engine_route_1,detailed route,-10.2 (extracted),-17,-1.9 (FF),0,0,3471,e2af301
 engine_cts_3,detailed route and ECO,+3.1 (extracted),0,+2.5 (FF),0,0,3487,438f736
 engine_grid_1,global route (failed),,,,16,,,trial grid not kept
+top_route_1,detailed route and final,-298.4 (extracted),-26158,-160.2 (FF),69141 (M7 kept),0,5855,40ac1e4

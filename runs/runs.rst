@@ -33,3 +33,5 @@ Records
   and the first whole signoff run of the engine.
 - `engine_grid_1 <engine_grid_1.rst>`_: a stronger engine grid, which met
   the IR share in an estimate and overflowed global routing.
+- `top_route_1 <top_route_1.rst>`_: the first routed top, with its final
+  report and GDS.
