@@ -11,10 +11,12 @@ into one port. Each engine holds 16 `fakeram_256x64` banks and one
 
 ![Routed engine, banks in two rows around the convergence strip, pins on the south edge](runs/engine_routed.png)
 
-The design is **not signed off**. The engine is routed, passes timing,
-clocks, routing, DRC and LVS in `signoff`, and fails its static IR drop and
-data slew limits. The top is routed with no violation, but its final
-report, GDS and `signoff` run were not finished in this pass.
+The design is **not signed off**. The engine is routed and its full
+`signoff` run (recorded in `runs/signoff.csv`) passes 26 checks, timing,
+clocks, routing, DRC and LVS among them, and fails its static IR drop and
+data slew limits. The top is routed with no violation and has a GDS, but
+misses setup by 298 ps and hold by 160 ps at its final report, and its
+full `signoff` run was not recorded in this pass.
 
 RTL freeze is declared at commit 142c092, the last change to `rtl/`. After
 it, an RTL change needs a report, a review finding or a failing test as
@@ -26,7 +28,7 @@ its reason.
 |---|---|---|---|---|
 | Engine setup slack, SS 0.63 V 100 C, 5% OCV | >= 0 ps | +3.1 ps routed and extracted, after the ECO stage | engine_cts_3, signoff of the routed engine | 438f736 |
 | Engine hold slack, SS and FF | >= 0 ps | +15.1 / +2.5 ps routed and extracted | engine_cts_3 | 438f736 |
-| Top setup slack, same corner | >= 0 ps | +84.6 ps after placement, ideal clocks (estimate); routed top not timed | top_placement_2 | 142c092 |
+| Top setup and hold slack, SS and FF | >= 0 ps | setup -298.4 ps (SS), hold -160.2 ps (FF) at the final report, top registers only (open) | top_route_1 | 40ac1e4 |
 | Engine throughput, 64-byte segments | >= 100 Gb/s | 102.4 Gb/s | bench_1 | 480171a |
 | Top throughput, eight ports | >= 800 Gb/s | 819.2 Gb/s | bench_1 | 480171a |
 | Stream beat to first candidate | <= 8 cycles | 6 cycles | bench_1 | 480171a |
@@ -34,7 +36,7 @@ its reason.
 | SLVT share of cells | <= 28% | 10.2% in the placed engine, 8.9% over the placed design | engine_placement_1, top_placement_2 | 142c092 |
 | Top channels | <= 12 um | 10 um, 12 um spine, by floorplan | top_placement_1 | a37a49e |
 | Engine clock skew | <= 80 ps | 104.6 ps SS, 74.6 ps FF routed (open) | engine_cts_3 | 438f736 |
-| Hierarchy clock skew | <= 100 ps | 173.3 ps at FF at the top's global route (estimate, open) | top flow development | 40ac1e4 |
+| Hierarchy clock skew | <= 100 ps | 261.9 ps at SS at the top's final report (open) | top_route_1 | 40ac1e4 |
 | Engine static IR drop at virus load | <= 0.4% | 0.786% VDD, 0.800% VSS (open) | engine_route_1, engine_grid_1 | 438f736 |
 | Top static IR drop | <= 2.0% | grid-only 0.82% / 0.93% spread, 3.80% / 3.85% lumped (open) | top_ir_grid_1 | a37a49e |
 | Engine cells | plan 27,000 | 20,042 synthesized at `GROUPS` = 8 | engine_placement_1 | a37a49e |
@@ -42,7 +44,8 @@ its reason.
 
 Figures from placement use ideal clocks and estimated wires, so they are
 estimates. Routed engine figures come from `signoff` runs of the routed
-engine of engine_cts_3 (SIGNOFF FAIL: electrical and ir). Runs are
+engine of engine_cts_3 (SIGNOFF FAIL: electrical and ir, lines in
+`runs/signoff_pfe_engine.txt`). Runs are
 described in [runs/](runs/runs.rst).
 
 ## What is closed and what is open
@@ -66,7 +69,8 @@ Open:
   in an estimate but overflowed global routing (engine_grid_1).
 - 72 data pins of the engine are over the 320 ps slew limit at SS.
 - The engine's register skew is 104.6 ps against 80 ps (engine_cts_3).
-- The top's final report, GDS, flat timing, hierarchy skew and its full
+- The top's timing (setup -298 ps, hold -160 ps, 262 ps of clock spread
+  across the hierarchy, 30,486 buffers), flat timing and its full
   `signoff` run. `runs/signoff.csv` holds the engine's run only.
 - The top's IR drop with the engines' current (top_ir_grid_1), and the
   second IR window of review finding R11.
