@@ -15,8 +15,11 @@ The design is **not signed off**. The engine is routed and its full
 `signoff` run (recorded in `runs/signoff.csv`) passes 26 checks, timing,
 clocks, routing, DRC and LVS among them, and fails its static IR drop and
 data slew limits. The top is routed with no violation and has a GDS, but
-misses setup by 298 ps and hold by 160 ps at its final report, and its
-full `signoff` run was not recorded in this pass.
+misses setup by 298 ps and hold by 160 ps at its final report. Its first
+full `signoff` run had not ended when this pass stopped, so it is not
+recorded: of the checks that had ended, routing, LVS, grid, placement,
+power, bench, constraints and exceptions passed, and slack, clocks,
+electrical, equiv and rtl failed (listed in `signoff/pending`).
 
 RTL freeze is declared at commit 142c092, the last change to `rtl/`. After
 it, an RTL change needs a report, a review finding or a failing test as
