@@ -18,8 +18,9 @@ data slew limits. The top is routed with no violation and has a GDS, but
 misses setup by 298 ps and hold by 160 ps at its final report. Its first
 full `signoff` run had not ended when this pass stopped, so it is not
 recorded: of the checks that had ended, routing, LVS, grid, placement,
-power, bench, constraints and exceptions passed, and slack, clocks,
-electrical, equiv and rtl failed (listed in `signoff/pending`).
+power, bench, coverage, gatesim, mutants, constraints and exceptions
+passed, and slack, clocks, electrical, equiv, rtl and ir (5.0% against
+2.0%) failed (listed in `signoff/pending`).
 
 RTL freeze is declared at commit 142c092, the last change to `rtl/`. After
 it, an RTL change needs a report, a review finding or a failing test as
@@ -41,7 +42,7 @@ its reason.
 | Engine clock skew | <= 80 ps | 104.6 ps SS, 74.6 ps FF routed (open) | engine_cts_3 | 438f736 |
 | Hierarchy clock skew | <= 100 ps | 261.9 ps at SS at the top's final report (open) | top_route_1 | 40ac1e4 |
 | Engine static IR drop at virus load | <= 0.4% | 0.786% VDD, 0.800% VSS (open) | engine_route_1, engine_grid_1 | 438f736 |
-| Top static IR drop | <= 2.0% | grid-only 0.82% / 0.93% spread, 3.80% / 3.85% lumped (open) | top_ir_grid_1 | a37a49e |
+| Top static IR drop | <= 2.0% | 5.02% VDD, 5.09% VSS in the routed top's signoff check, not recorded (open) | top_route_1 | 40ac1e4 |
 | Engine cells | plan 27,000 | 20,042 synthesized at `GROUPS` = 8 | engine_placement_1 | a37a49e |
 | Line and branch coverage | >= 90% | engine 99.4% / 98.6%, top 100% / 99.4%; in CI | bench_1 | 95e9599 |
 
