@@ -38,7 +38,8 @@ ENGINE_ECO_INPUTS = $(ENGINE_WORK)/route.stamp $(ENGINE_REPO)/flow/pfe_engine/ec
 	$(ENGINE_REPO)/constraints/pfe_engine.sdc
 ENGINE_FINAL_INPUTS = $(ENGINE_WORK)/eco.stamp $(ENGINE_REPO)/flow/pfe_engine/final_report.tcl
 ENGINE_VIEWS_INPUTS = $(ENGINE_WORK)/final.stamp $(ENGINE_REPO)/constraints/pfe_engine.sdc \
-	$(ENGINE_REPO)/flow/pfe_engine/views.tcl $(ENGINE_REPO)/flow/pfe_engine/open_bands.py
+	$(ENGINE_REPO)/flow/pfe_engine/views.tcl $(ENGINE_REPO)/flow/pfe_engine/open_bands.py \
+	$(ENGINE_REPO)/flow/pfe_engine/power_pins.py
 ENGINE_VIEWS = $(ENGINE_WORK)/views
 
 # Hash the contents of a stage's inputs and the settings given here: $(call engine_hash,FILES)
@@ -113,8 +114,9 @@ engine-final: engine-eco
 	  $(ENGINE_ORFS_LAYOUT) do-gds)
 	@grep -h '^engine_report:' $(ENGINE_WORK)/logs/asap7/pfe_engine/base/6_report.log
 
-# Hand-off views of the final engine: abstract with the M6 bands open, one
-# Liberty view a corner, netlist, parasitics and constraints
+# Hand-off views of the final engine: abstract with the M6 bands open and the
+# supply pins in pieces, one Liberty view a corner, netlist, parasitics and
+# constraints
 engine-views: engine-final
 	$(call engine_stage,views,$(ENGINE_VIEWS_INPUTS),\
 	  rm -rf $(ENGINE_VIEWS) && mkdir -p $(ENGINE_VIEWS) && \
@@ -126,6 +128,7 @@ engine-views: engine-final
 	    grep '^views:' $(ENGINE_VIEWS)/views_$$corner.log; \
 	  done && \
 	  $(PYTHON_EXE) $(ENGINE_REPO)/flow/pfe_engine/open_bands.py $(ENGINE_VIEWS)/pfe_engine.lef && \
+	  $(PYTHON_EXE) $(ENGINE_REPO)/flow/pfe_engine/power_pins.py $(ENGINE_VIEWS)/pfe_engine.lef && \
 	  cp $(ENGINE_RESULTS)/6_final.v $(ENGINE_VIEWS)/pfe_engine.v && \
 	  cp $(ENGINE_RESULTS)/6_final.spef $(ENGINE_VIEWS)/pfe_engine.spef && \
 	  cp $(ENGINE_REPO)/constraints/pfe_engine.sdc $(ENGINE_VIEWS)/pfe_engine.sdc)

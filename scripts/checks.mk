@@ -73,7 +73,7 @@ FINAL_STA = --corners $(FINAL_CORNERS) --threads $(FINAL_THREADS) --parallel 2 -
 FINAL_BLOCKS = $(foreach engine,$(FINAL_ENGINES),--block 'u_engine_$(engine)=$(FINAL_ENGINE_SPEF)')
 FINAL_PYTHON_ODB = taskset -c $(FINAL_CPUS) openroad -no_init -no_splash -threads 1 -exit -python
 
-.PHONY: final-checks final-skew-engine final-skew-top final-timing final-utilization final-channels final-m6-bands \
+.PHONY: ir-maps final-checks final-skew-engine final-skew-top final-timing final-utilization final-channels final-m6-bands \
 	final-reset-engine final-reset-top final-vt-engine final-vt-top final-vt-design final-scan-engine final-scan-top \
 	check-demo-skew check-demo-timing check-demo-utilization check-demo-channels check-demo-bands check-demo-reset-netlist
 
@@ -154,3 +154,10 @@ check-demo-bands:
 
 check-demo-reset-netlist:
 	taskset -c $(FINAL_CPUS) $(CHECKS_REPO)/tests/reset_netlist_unreset.sh $(FINAL_ENGINE_NETLIST)
+
+# Static drop maps of each rail from the sign-off runs
+ir-maps:
+	$(CHECKS_REPO)/scripts/ir_map.py $(FINAL_ENGINE_RUN)/ir --name ir_pfe_engine --out $(CHECKS_REPO)/runs \
+	  --cell 2 --scale 2 --limit-pct 0.4
+	$(CHECKS_REPO)/scripts/ir_map.py $(FINAL_TOP_RUN)/ir --name ir_pfe_top --out $(CHECKS_REPO)/runs \
+	  --cell 4 --scale 2 --limit-pct 2.0
