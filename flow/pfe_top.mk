@@ -109,14 +109,15 @@ $(TOP_BUILD)/cts.odb: $(TOP_STAMPS)/cts.hash
 	cp $(TOP_RESULTS)/4_cts.odb $@
 	@grep -h '^top_report:\|^cts_post: .* round\|^cts_post: engine' $(TOP_LOGS)/4_1_cts.log
 
-# Global route with repair, then detailed route
+# Global route, then detailed route
 $(TOP_BUILD)/routed.odb: $(TOP_STAMPS)/route.hash
 	@echo "pfe_top: routing"
 	$(TOP_ORFS_LAYOUT) clean_route
 	$(TOP_ORFS_LAYOUT) do-5_1_grt
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_BUILD)/global_routed.odb
 	@grep -h '^top_report:' $(TOP_LOGS)/5_1_grt.log
-	$(TOP_ORFS_LAYOUT) do-route
+	# Detailed route from the global route above; do-route would run it again
+	$(TOP_ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $@
 	@grep -h 'DRT-0199\|Total wire length' $(TOP_LOGS)/5_2_route.log | tail -3
 

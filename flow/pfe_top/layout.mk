@@ -25,25 +25,26 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
 # Timing repair
+# Slew and capacitance are repaired with margins, because the routed wires
+# load the nets more than the estimates.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_report.tcl
 
-# The global router counts no M7 capacity on many vertical edges over the
-# engines, although M7 is free there apart from the top's straps, so the
-# buses over the engines overflow by one to four tracks on those edges. The
-# route is kept with that overflow for the detailed router, and the
-# iterations that cannot remove it are cut short.
+# The global route keeps what overflow is left in the channels for the
+# detailed router, and the iterations that cannot remove it are cut short.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # ASAP7 has no antenna rules, and the antenna step clears the kept route.
 export SKIP_ANTENNA_REPAIR = 1
 
 # Skip the repair on the global route's parasitics, because each incremental
-# route after it works on that overflow again and did not end within 25
+# route after it works on the overflow again and did not end within 25
 # minutes. Timing is repaired after the tree only.
 export SKIP_INCREMENTAL_REPAIR = 1
 
