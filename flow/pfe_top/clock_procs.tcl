@@ -134,6 +134,8 @@ proc fan_out {net sinks prefix x y} {
 }
 
 # Move loads onto a chain of delay buffers fed from their net
+# The last stage is a strong buffer where it drives a group of registers, to
+# keep the clock slew at their pins low.
 proc delay_chain {loads count x y} {
   set input [[lindex $loads 0] getNet]
   foreach load $loads {
@@ -141,7 +143,11 @@ proc delay_chain {loads count x y} {
   }
   set net $input
   for {set step 0} {$step < $count} {incr step} {
-    set net [drive $net $::delay_master $x $y clkdelay]
+    set master $::delay_master
+    if {$step == $count - 1 && [llength $loads] > 4} {
+      set master $::trunk_master
+    }
+    set net [drive $net $master $x $y clkdelay]
   }
   foreach load $loads {
     $load connect $net

@@ -71,7 +71,11 @@ proc registers_only {net} {
   return 1
 }
 
-# Give the register arrivals by tap, gate or leaf at the slow corner
+# Give the register arrivals by tap, gate or leaf
+# A register's time is its slow arrival averaged with its fast deviation from
+# the mean scaled to the slow corner, so that the chains balance both corners.
+# Lockup latches take no part, since their clock only needs to trail the
+# engine before them.
 # At the tap level a register belongs to the tap of its region, and a delay
 # chain goes in front of the tap. At the gate level a register behind a clock
 # gate belongs to the gate, and the chain goes in front of the gate. Otherwise
@@ -80,10 +84,15 @@ proc registers_only {net} {
 # on the same net moves with them. Each group is {loads times}.
 proc register_groups {level} {
   lassign [::clock_arrival::measure clk] name pins means
+  set scale [expr {[dict get $means slow] / [dict get $means fast]}]
   set groups [dict create]
   dict for {pin corners} $pins {
     set iterm [sta::sta_to_db_pin $pin]
-    set time [expr {[dict get $corners slow] * 1e12}]
+    if {[string match DLL* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set time [expr {([dict get $corners slow] + ([dict get $corners fast] - [dict get $means fast]) * $scale \
+      + [dict get $means slow]) / 2 * 1e12}]
     set net [$iterm getNet]
     set key ""
     set load $iterm
@@ -264,7 +273,12 @@ estimate_parasitics -placement
 source $::env(TOP_SDC)
 top_report "cts before repair"
 
-# Repair setup and hold at both corners
+# Repair slew, capacitance and timing at both corners
+# TOP_CTS_REPAIR = 0 stops here, to judge a tree before its repair.
+if {[info exists ::env(TOP_CTS_REPAIR)] && $::env(TOP_CTS_REPAIR) == 0} {
+  return
+}
+repair_design_helper
 repair_timing_helper -max_buffer_percent 100
 detailed_placement
 check_placement -verbose
