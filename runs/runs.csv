@@ -9,3 +9,5 @@ engine_route_1,detailed route,-10.2 (extracted),-17,-1.9 (FF),0,0,3471,e2af301
 engine_cts_3,detailed route and ECO,+3.1 (extracted),0,+2.5 (FF),0,0,3487,438f736
 engine_grid_1,global route (failed),,,,16,,,trial grid not kept
 top_route_1,detailed route and final,-298.4 (extracted),-26158,-160.2 (FF),69141 (M7 kept),0,5855,40ac1e4
+top_grt_1,global route (scratch),,,,27 (M7) / 3334,,,analysis of top_route_1's tree database
+top_ir_split_1,IR analysis (scratch),,,,,,,8955da1

@@ -2,10 +2,15 @@ include = "signoff/pfe_top.limits.toml"
 design = "designs/pfe_top.json"
 patience = 4
 
+# Builds of each level, changed with -D to judge another build
+[vars]
+top = "build/pfe_top"
+engine = "build/pfe_engine"
+
 [files]
-synth = "build/pfe_top/orfs/results/asap7/pfe_top/base/1_2_yosys.v"
-odb = "build/pfe_top/orfs/results/asap7/pfe_top/base/6_final.odb"
-gds = "build/pfe_top/orfs/results/asap7/pfe_top/base/6_final.gds"
+synth = "$top/orfs/results/asap7/pfe_top/base/1_2_yosys.v"
+odb = "$top/orfs/results/asap7/pfe_top/base/6_final.odb"
+gds = "$top/orfs/results/asap7/pfe_top/base/6_final.gds"
 
 # Functional mode
 [[mode]]
@@ -20,9 +25,9 @@ sdc = ["constraints/pfe_top.sdc"]
 # Hardened engine
 [[macro]]
 name = "pfe_engine"
-lef = "build/pfe_engine/views/pfe_engine.lef"
-gds = "build/pfe_engine/results/asap7/pfe_engine/base/6_final.gds"
-lib = { slow = "build/pfe_engine/views/pfe_engine_slow.lib", typical = "build/pfe_engine/views/pfe_engine_typical.lib", fast = "build/pfe_engine/views/pfe_engine_fast.lib" }
+lef = "$engine/views/pfe_engine.lef"
+gds = "$engine/results/asap7/pfe_engine/base/6_final.gds"
+lib = { slow = "$engine/views/pfe_engine_slow.lib", typical = "$engine/views/pfe_engine_typical.lib", fast = "$engine/views/pfe_engine_fast.lib" }
 
 # Memories inside the engine
 [[macro]]
