@@ -45,7 +45,7 @@ TOP_INPUTS.place = $(TOP_BUILD)/floorplan.odb flow/pfe_top/config.mk constraints
 TOP_INPUTS.ir-grid = $(TOP_BUILD)/floorplan.odb flow/pfe_top/ir_grid.tcl flow/pfe_top/ir_map.py
 TOP_INPUTS.picture = $(TOP_BUILD)/placed.odb flow/pfe_top/picture.py
 TOP_INPUTS.cts = $(TOP_BUILD)/placed.odb flow/pfe_top/config.mk flow/pfe_top/layout.mk constraints/pfe_top.sdc \
-  $(addprefix flow/pfe_top/,parasitics.tcl clock_procs.tcl cts_pre.tcl cts_post.tcl stage_report.tcl) \
+  $(addprefix flow/pfe_top/,parasitics.tcl clock_procs.tcl cts_pre.tcl cts_post.tcl scan_order.tcl stage_report.tcl) \
   $(ENGINE_LIB) $(ENGINE_FAST_LIB)
 TOP_INPUTS.route = $(TOP_BUILD)/cts.odb flow/pfe_top/global_route_prepare.tcl flow/pfe_top/global_route_report.tcl
 TOP_INPUTS.final = $(TOP_BUILD)/routed.odb flow/pfe_top/final_prepare.tcl flow/pfe_top/final_report.tcl $(ENGINE_GDS)

@@ -265,6 +265,9 @@ for {set round 0} {$round < 3} {incr round} {
   }
   estimate_parasitics -placement
 }
+
+# Stitch the top's scan flops again by clock leaf
+source $::env(TOP_FLOW)/scan_order.tcl
 global_connect
 
 # Legalize and time again
