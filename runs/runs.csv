@@ -11,3 +11,6 @@ engine_grid_1,global route (failed),,,,16,,,trial grid not kept
 top_route_1,detailed route and final,-298.4 (extracted),-26158,-160.2 (FF),69141 (M7 kept),0,5855,40ac1e4
 top_grt_1,global route (scratch),,,,27 (M7) / 3334,,,analysis of top_route_1's tree database
 top_ir_split_1,IR analysis (scratch),,,,,,,8955da1
+top_cts_trials_1,tree stage (scratch),,,,,,,see record
+top_route_2,detailed route (final not run),-216.7 (tree),-2830,-75.4 (FF; tree),16 (M7) / 3116,1,5915,486a3d0
+top_route_3,detailed route and final,-231.9 (final report),-14629,-101.2 (FF),21 (M7) / 3146,1,5232,1caa24d
