@@ -50,3 +50,35 @@ wire of ``g_port[2].u_spine/_175_`` and the edge of ``u_engine_2``:
 The worst setup paths are now the north clock gates' enables fed from the
 ``st_valid`` ports, whose gates are clocked about 250 ps before their
 registers. The picture is ``top_routed.png``.
+
+Own checks on the final top
+---------------------------
+
+Run by ``make final-channels final-vt-top final-vt-design final-scan-top
+final-reset-top final-skew-top final-timing`` with the netlists and
+parasitics of the top's sign-off run (``FINAL_TOP_RUN``) and the engine's:
+
+::
+
+   TOP CHANNELS PASS: 13 channels, the widest 12.000 um, limit 12 um
+   VT SHARE PASS: SLVT is 0.0% of 39156 cells in 6_final.odb, at most 28%
+   VT SHARE PASS: SLVT is 7.6% of 241348 cells in 6_final.odb with 8 times 6_final.odb, at most 28%
+   SCAN SHIFT PASS: 8 chains of 4711, 4731, 4724, 4718, 4718, 4734, 4725, 4730 flops in pfe_top
+   RESET XCHECK PASS: pfe_top has known control outputs in all 32 cycles after a 16-cycle reset in the netlist final.v
+   CLOCK SKEW FAIL: 44 misses in pfe_top at SS, TT, FF in func, shift, first: func FF: register spread 158.6 ps over 100 ps
+   FLAT TIMING FAIL: 8 misses in pfe_top with 8 block parasitics at SS, TT, FF in func, shift, first: func FF: hold WNS -101.2 ps, ...
+
+Flat timing (ps), both netlists with each engine's parasitics:
+
+==========  =========  ==========  ========  =========
+Mode, SS    Setup WNS  Setup TNS   Hold WNS  Hold TNS
+==========  =========  ==========  ========  =========
+func SS     -256.8     -35,767.7   -73.8     -9,635.1
+func TT     -68.4      -567.3      -78.7     -19,360.5
+func FF     +13.5      0           -101.2    -40,782.0
+==========  =========  ==========  ========  =========
+
+The hierarchy spread is 190.5 ps at SS (1,017.0 to 1,207.5 ps), with the
+engines' own spread inside it. The same checks on the final top of
+top_route_1 read 174.0 ps at FF and setup -434.9 ps at SS, hold -160.2 ps
+at FF.

@@ -11,16 +11,18 @@ into one port. Each engine holds 16 `fakeram_256x64` banks and one
 
 ![Routed engine, banks in two rows around the convergence strip, pins on the south edge](runs/engine_routed.png)
 
-The design is **not signed off**. The engine is routed and its full
-`signoff` run (recorded in `runs/signoff.csv`) passes 26 checks, timing,
-clocks, routing, DRC and LVS among them, and fails its static IR drop and
-data slew limits. The top is routed with no violation and has a GDS, but
-misses setup by 298 ps and hold by 160 ps at its final report. Its first
-full `signoff` run had not ended when this pass stopped, so it is not
-recorded: of the checks that had ended, routing, LVS, grid, placement,
-power, bench, coverage, gatesim, mutants, constraints and exceptions
-passed, and slack, clocks, electrical, equiv, rtl and ir (5.0% against
-2.0%) failed (listed in `signoff/pending`).
+![Routed top, eight engines around the spine, top logic in the strips and channels](runs/top_routed.png)
+
+The design is **not signed off**. Both levels are routed to GDS and each
+has a full `signoff` run recorded in `runs/signoff.csv`. The engine's run
+(engine_cts_3) passes 26 checks and fails its static IR drop and data slew
+limits. The top's latest run (top_route_3, on that engine) passes routing
+apart from one spacing marker, LVS, DRC, grid, power, IR (1.21% and 1.39%
+against 2.0%), the benches, coverage, gate-level simulation and mutants. It
+misses setup by 235 ps and hold by 101 ps, its clock spread and data slew
+limits, and `equiv` and `rtl` on the 64 engine scan pins that its chains
+rewire, a limit of the tool listed with a `tool:` reason. Every miss stands
+in `signoff/pending` with its figure.
 
 RTL freeze is declared at commit 142c092, the last change to `rtl/`. After
 it, an RTL change needs a report, a review finding or a failing test as
@@ -32,25 +34,27 @@ its reason.
 |---|---|---|---|---|
 | Engine setup slack, SS 0.63 V 100 C, 5% OCV | >= 0 ps | +3.1 ps routed and extracted, after the ECO stage | engine_cts_3, signoff of the routed engine | 438f736 |
 | Engine hold slack, SS and FF | >= 0 ps | +15.1 / +2.5 ps routed and extracted | engine_cts_3 | 438f736 |
-| Top setup and hold slack, SS and FF | >= 0 ps | setup -298.4 ps (SS), hold -160.2 ps (FF) at the final report, top registers only (open) | top_route_1 | 40ac1e4 |
+| Top setup slack, SS | >= 0 ps | -234.6 ps, clock-gate enables from the `st_valid` ports (open) | top_route_3, signoff | 1caa24d |
+| Top hold slack, SS and FF | >= 0 ps | -73.8 / -101.2 ps (open) | top_route_3, signoff | 1caa24d |
 | Engine throughput, 64-byte segments | >= 100 Gb/s | 102.4 Gb/s | bench_1 | 480171a |
 | Top throughput, eight ports | >= 800 Gb/s | 819.2 Gb/s | bench_1 | 480171a |
 | Stream beat to first candidate | <= 8 cycles | 6 cycles | bench_1 | 480171a |
-| Engine utilization | 53% | 53.0% placed, 54.9% routed | engine_cts_3 | 438f736 |
-| SLVT share of cells | <= 28% | 10.2% in the placed engine, 8.9% over the placed design | engine_placement_1, top_placement_2 | 142c092 |
-| Top channels | <= 12 um | 10 um, 12 um spine, by floorplan | top_placement_1 | a37a49e |
+| Engine utilization | 53% | 53.0% placed, 54.86% routed | engine_cts_3 | 438f736 |
+| SLVT share of cells | <= 28% | engine 9.1%, top 0%, whole design 7.6% on the final layouts | engine_cts_3, top_route_3 | 1caa24d |
+| Top channels | <= 12 um | 10 um, 12 um spine, on the final top | top_route_3 | 1caa24d |
 | Engine clock skew | <= 80 ps | 104.6 ps SS, 74.6 ps FF routed (open) | engine_cts_3 | 438f736 |
-| Hierarchy clock skew | <= 100 ps | 261.9 ps at SS at the top's final report (open) | top_route_1 | 40ac1e4 |
+| Hierarchy clock skew | <= 100 ps | 190.5 ps SS, 158.6 ps FF on the final layouts (open) | top_route_3, `make final-skew-top` | 1caa24d |
 | Engine static IR drop at virus load | <= 0.4% | 0.786% VDD, 0.800% VSS (open) | engine_route_1, engine_grid_1 | 438f736 |
-| Top static IR drop | <= 2.0% | 5.02% VDD, 5.09% VSS in the routed top's signoff check, not recorded (open) | top_route_1 | 40ac1e4 |
+| Top static IR drop | <= 2.0% | 1.21% VDD, 1.39% VSS | top_route_3, signoff | 1caa24d |
 | Engine cells | plan 27,000 | 20,042 synthesized at `GROUPS` = 8 | engine_placement_1 | a37a49e |
+| Top cells | plan 14,000 | 19,463 synthesized, 39,156 routed (hold repair) | top_route_3 | 1caa24d |
 | Line and branch coverage | >= 90% | engine 99.4% / 98.6%, top 100% / 99.4%; in CI | bench_1 | 95e9599 |
 
 Figures from placement use ideal clocks and estimated wires, so they are
-estimates. Routed engine figures come from `signoff` runs of the routed
-engine of engine_cts_3 (SIGNOFF FAIL: electrical and ir, lines in
-`runs/signoff_pfe_engine.txt`). Runs are
-described in [runs/](runs/runs.rst).
+estimates. Routed figures come from `signoff` runs, whose check lines are
+in `runs/signoff_pfe_engine.txt` and `runs/signoff_pfe_top.txt`. Runs are
+described in [runs/](runs/runs.rst), and the static drop maps of each rail
+are `runs/ir_pfe_engine_*.png` and `runs/ir_pfe_top_*.png` (`make ir-maps`).
 
 ## What is closed and what is open
 
@@ -58,30 +62,29 @@ Closed: the specification, interface guide and review table; the Python
 reference model and its directed cases; full-size RTL of both levels,
 frozen; both benches pass every run on the RTL, with coverage above its
 bar in CI and the mutants caught; scan stitched at both levels (the top's
-chains run through the engines with lockup latches, and its shift
-simulation passes on the placed top); the engine routed with no violation,
-with its GDS and hand-off views (`make engine-views`: LEF abstract with the
-M6 bands open, Liberty at each corner from its own session, netlist, SPEF,
-SDC); a flavour-swap ECO stage on the routed engine; the top's flow from
-placement through detailed routing; the own checks of the final layouts
-(flat timing, clock arrival, utilization, channels, M6 bands, reset on the
-netlists, SLVT share), each shown failing on a planted fault.
+chains run through the engines with lockup latches, are stitched again by
+clock leaf after the tree, and shift through every chain of both final
+netlists); both levels routed with GDS; the engine's hand-off views (`make
+engine-views`: LEF abstract with the M6 bands open and the supply pins cut
+into pieces, Liberty at each corner from its own session, netlist, SPEF,
+SDC); a flavour-swap ECO stage on the routed engine; the top's static drop;
+the own checks of the final layouts (flat timing, clock arrival, utilization,
+channels, M6 bands, reset on the netlists, SLVT share), each shown failing
+on a planted fault.
 
 Open:
 
-- The engine's static drop is twice its 0.4% share. A stronger grid met it
-  in an estimate but overflowed global routing (engine_grid_1).
-- 72 data pins of the engine are over the 320 ps slew limit at SS.
+- The engine's static drop is twice its 0.4% share, and 72 of its data
+  pins are over the 320 ps slew limit at SS.
 - The engine's register skew is 104.6 ps against 80 ps (engine_cts_3).
-- The top's timing (setup -298 ps, hold -160 ps, 262 ps of clock spread
-  across the hierarchy, 30,486 buffers), flat timing and its full
-  `signoff` run. `runs/signoff.csv` holds the engine's run only.
-- The top's IR drop with the engines' current (top_ir_grid_1), and the
-  second IR window of review finding R11.
-
-Open items stand in `signoff/pending`. `make signoff` builds both levels,
-runs `signoff` at each with `--record` and then the own checks; it has not
-been run to its end yet.
+- The top's timing: the north clock gates' enables miss setup, and hold
+  is not repaired after routing because the repair on the global route
+  does not finish with the remaining M6 overflow. The top's clock spread
+  and its clock slew (254 pins over 60 ps at TT) are open.
+- One routing marker in the top, and the second IR window of review
+  finding R11.
+- `make signoff` builds both levels, runs `signoff` at each with `--record`
+  and then the own checks; it has not been run to its end.
 
 ## Tools
 
@@ -104,8 +107,11 @@ and `signoff run --early` at both levels, and ends with a line
 `N passed, N failed`. It took 15 to 17 minutes on this machine.
 
 Other targets: `make bench`, `make mutants`, `make cases`, `make
-engine-place engine-timing engine-picture`, `make top-synth top-floorplan
-top-place top-ir-grid`. Results go to `build/`, which is never committed.
+engine-place engine-timing engine-picture engine-views`, `make top-synth
+top-floorplan top-place top-cts top-route top-final top-ir-grid`, `make
+final-checks ir-maps` on the final layouts and their sign-off runs, and
+`make signoff` for everything. Each stage is redone when the content of its
+inputs changes. Results go to `build/`, which is never committed.
 
 ## Layout of the repository
 
