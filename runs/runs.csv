@@ -14,3 +14,4 @@ top_ir_split_1,IR analysis (scratch),,,,,,,8955da1
 top_cts_trials_1,tree stage (scratch),,,,,,,see record
 top_route_2,detailed route (final not run),-216.7 (tree),-2830,-75.4 (FF; tree),16 (M7) / 3116,1,5915,486a3d0
 top_route_3,detailed route and final,-231.9 (final report),-14629,-101.2 (FF),21 (M7) / 3146,1,5232,1caa24d
+engine_grid_2,routed and ECO,-55.4 (final report),-177,+3.0 (FF),0,0,,4e6e9af (branch exp-engine-grid2)
