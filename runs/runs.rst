@@ -35,3 +35,14 @@ Records
   the IR share in an estimate and overflowed global routing.
 - `top_route_1 <top_route_1.rst>`_: the first routed top, with its final
   report and GDS.
+- `top_ir_split_1 <top_ir_split_1.rst>`_: the top's drop with the engine's
+  supply pins cut into pieces, 5.0% down to 1.5%.
+- `top_grt_1 <top_grt_1.rst>`_: why the top's global route lost M7 over
+  the engines, and the empty-M8 fix.
+- `top_cts_trials_1 <top_cts_trials_1.rst>`_: seven other clock trees for
+  the top, none kept.
+- `top_route_3 <top_route_3.rst>`_: the top rebuilt with the cut pins, the
+  route fix and the scan order by clock leaf, and its sign-off run
+  (top_route_2 is described there).
+- `engine_grid_2 <engine_grid_2.rst>`_: a second engine grid that meets the
+  drop share and misses setup, not kept.

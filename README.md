@@ -16,9 +16,11 @@ into one port. Each engine holds 16 `fakeram_256x64` banks and one
 The design is **not signed off**. Both levels are routed to GDS and each
 has a full `signoff` run recorded in `runs/signoff.csv`. The engine's run
 (engine_cts_3) passes 26 checks and fails its static IR drop and data slew
-limits. The top's latest run (top_route_3, on that engine) passes routing
-apart from one spacing marker, LVS, DRC, grid, power, IR (1.21% and 1.39%
-against 2.0%), the benches, coverage, gate-level simulation and mutants. It
+limits. The top's latest run (top_route_3, on that engine) passes LVS, DRC,
+grid, power, the benches, coverage, gate-level simulation and mutants among
+21 checks, and its static drop is within its limit (1.21% and 1.39% against
+2.0%), although that run's ir check failed on a pending row that the run
+itself showed to be closed. Routing fails on one spacing marker. It
 misses setup by 235 ps and hold by 101 ps, its clock spread and data slew
 limits, and `equiv` and `rtl` on the 64 engine scan pins that its chains
 rewire, a limit of the tool listed with a `tool:` reason. Every miss stands
