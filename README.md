@@ -15,8 +15,8 @@ into one port. Each engine holds 16 `fakeram_256x64` banks and one
 
 The design is **not signed off**. Both levels are routed to GDS and each
 has a full `signoff` run recorded in `runs/signoff.csv`. The engine's run
-(engine_cts_3) passes 26 checks and fails its static IR drop and data slew
-limits. The top's latest run (top_route_3, on that engine) passes LVS, DRC,
+(engine_cts_3) ends in SIGNOFF OPEN: 26 checks pass, and its static IR drop
+and data slew limits are open. The top's latest run (top_route_3, on that engine) passes LVS, DRC,
 grid, power, the benches, coverage, gate-level simulation and mutants among
 21 checks, and its static drop is within its limit (1.21% and 1.39% against
 2.0%), although that run's ir check failed on a pending row that the run
