@@ -40,10 +40,10 @@ model = ["tb/fakeram_256x128.sv"]
 
 # Scan stitched by the flow
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_engine_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained after global placement"
+reason = "scan flops are swapped in after the floorplan and chained after global placement; the chains also drive the engines' scan_in pins, which the RTL ties low, and in functional mode (scan_en = 0) an engine's scan flops take no bit from scan_in, as the engine's own equiv and rtl checks prove with scan_en held, so these pins are compared as held at the RTL's value"
 
 # Scan lockup latches
 [[allow]]
