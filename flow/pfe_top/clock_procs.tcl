@@ -133,6 +133,25 @@ proc fan_out {net sinks prefix x y} {
   }
 }
 
+# Split sinks into clusters of at most size by position
+# The sinks are cut across the longer side of their spread, in proportion to
+# the number of clusters each side needs, until each part fits.
+proc split_clusters {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set points [lmap sink $sinks {list $sink {*}[centre [$sink getBBox]]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set points [lsort -integer -index [expr {$wide ? 1 : 2}] $points]
+  set count [expr {int(ceil([llength $sinks] / double($size)))}]
+  set first [expr {int(round([llength $sinks] * ($count / 2) / double($count)))}]
+  set sinks [lmap point $points {lindex $point 0}]
+  return [concat [split_clusters [lrange $sinks 0 [expr {$first - 1}]] $size] \
+    [split_clusters [lrange $sinks $first end] $size]]
+}
+
 # Move loads onto a chain of delay buffers fed from their net
 # The last stage is a strong buffer where it drives a group of registers, to
 # keep the clock slew at their pins low.

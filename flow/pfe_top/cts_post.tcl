@@ -81,7 +81,8 @@ proc registers_only {net} {
 # gate belongs to the gate, and the chain goes in front of the gate. Otherwise
 # a register belongs to the buffer that drives its clock pin, past any delay
 # chain, and the chain takes the registers themselves, so that no clock gate
-# on the same net moves with them. Each group is {loads times}.
+# on the same net moves with them; where that driver is a clock gate, the
+# chain goes in front of the gate. Each group is {loads times}.
 proc register_groups {level} {
   lassign [::clock_arrival::measure clk] name pins means
   set scale [expr {[dict get $means slow] / [dict get $means fast]}]
@@ -106,7 +107,9 @@ proc register_groups {level} {
       if {$key eq "" && ![string match clkdelay_* $inst_name]} {
         set key $inst_name
         if {$level eq "leaf"} {
-          if {[registers_only [[$inst findITerm Y] getNet]]} {
+          if {[string match ICG* [[$inst getMaster] getName]]} {
+            set load [$inst findITerm CLK]
+          } elseif {[registers_only [[$inst findITerm Y] getNet]]} {
             set load [$inst findITerm A]
           }
           break

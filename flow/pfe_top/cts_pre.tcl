@@ -36,10 +36,18 @@ puts [format "cts_pre: trunk from (%.1f, %.1f) to the hub at (%.1f, %.1f) um" \
   [expr {$pin_x / double([microns 1])}] [expr {$pin_y / double([microns 1])}] \
   [expr {$hub_x / double([microns 1])}] [expr {$spine / double([microns 1])}]]
 
-# Build each clock gate's tree
-# The gate moves to the centre of its registers, since the placer can leave it
-# far from them, and drives them through one buffer and a clustered fan-out.
+# Clone each clock gate over its registers
+# A gate feeds a strip of registers up to an engine wide, so a single gate sat
+# behind a fan-out tree that clocked it about 400 ps before its registers,
+# and its enable, which comes from a port, had no time left. Each gate is now
+# cloned once for every cluster of at most gate_size registers, and each
+# clone stands at its cluster's centre and drives it directly. The clones
+# share the gate's enable and test enable, and their clock pins join the
+# sinks, so that they sit at the leaves of the tree like registers.
+set gate_size 24
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set gates 0
+set clones 0
 foreach iterm $sinks {
   set gate [$iterm getInst]
   if {![string match ICG* [[$gate getMaster] getName]]} {
@@ -53,14 +61,36 @@ foreach iterm $sinks {
       $load disconnect
     }
   }
-  set x [expr {round([average [lmap load $loads {lindex [centre [$load getBBox]] 0}]])}]
-  set y [expr {round([average [lmap load $loads {lindex [centre [$load getBBox]] 1}]])}]
-  set master [$gate getMaster]
-  $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  fan_out [drive $gated $::trunk_master $x $y clkgate] $loads clkfan $x $y
+  set clusters [split_clusters $loads $gate_size]
+  set index 0
+  foreach cluster $clusters {
+    set x [expr {round([average [lmap load $cluster {lindex [centre [$load getBBox]] 0}]])}]
+    set y [expr {round([average [lmap load $cluster {lindex [centre [$load getBBox]] 1}]])}]
+    if {$index == 0} {
+      set copy $gate
+      $copy swapMaster $gate_master
+      set net $gated
+    } else {
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_clone$index"]
+      foreach pin {ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_clone$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      lappend sinks [$copy findITerm CLK]
+      incr clones
+    }
+    $copy setLocation [expr {$x - [$gate_master getWidth] / 2}] [expr {$y - [$gate_master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    foreach load $cluster {
+      $load connect $net
+    }
+    incr index
+  }
   incr gates
 }
-puts "cts_pre: $gates clock gate trees built"
+puts "cts_pre: $gates clock gates cloned into [expr {$gates + $clones}] gates of at most $gate_size registers"
 
 # Return the index of the nearest value in a list
 proc nearest {values value} {
