@@ -1,9 +1,29 @@
-# Global route figures
+# Global route figures and repair
 
 source $::env(TOP_FLOW)/stage_report.tcl
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -global_routing
+
+# Repair on the global route, then route the whole design again
+# The flow's incremental route after a repair works on the remaining
+# overflow and did not end within 18 minutes, while a full global route takes
+# about five. TOP_GRT_REPAIR = 0 leaves the repair out.
+if {![info exists ::env(TOP_GRT_REPAIR)] || $::env(TOP_GRT_REPAIR) != 0} {
+  top_report "global route before repair"
+  repair_design_helper
+  estimate_parasitics -global_routing
+
+  # Repair hold with 20 ps in hand, because the detailed route took a
+  # further 20 ps (SS) to 46 ps (FF) of hold from the global route's figures
+  # in top_route_3
+  set ::env(HOLD_SLACK_MARGIN) 20
+  repair_timing_helper -max_buffer_percent 100
+  detailed_placement
+  check_placement -verbose
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  estimate_parasitics -global_routing
+}
 top_report "global route"
 
 # Return the signal layers to M2 to M7
