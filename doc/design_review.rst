@@ -159,8 +159,8 @@ run passes on the current design is recorded in ``runs/`` and the README.
        set, while its candidates stay below the merged port's rate. A
        second IR window, from the 64-byte workload, is held to the same
        limit by the project's own script.
-     - ``+test=virus`` of both benches. The second IR window is not built
-       yet.
+     - ``+test=virus`` of both benches, and ``make final-ir-window`` for
+       the engine's workload window (``runs/ir_window_1.rst``).
    * - R12. Scan cannot test the shift-AND network behind the banks, and
        shifting destroys the tables.
      - The 1,024 bank outputs feed the network with no flop between.

@@ -688,8 +688,8 @@ hash, the shift-AND network and their clocks would draw less than ordinary
 64-byte traffic does. The virus therefore loads dense tables, with about
 40% of the bitmap bits set, while keeping the candidates below the merged
 port's one record a cycle. A second IR window, taken from the 64-byte
-workload, is to be held to the same limit by the project's own script,
-which is not built yet (design review R11).
+workload on the final engine netlist, is held to the same limit by the
+project's own script (``make final-ir-window``, design review R11).
 
 .. include:: power_grid.rst
 
@@ -773,8 +773,8 @@ floorplan and scan targets               utilization, keep-outs, pin sides,
                                          layers, chains
 SLVT share                               the share of SLVT cells, for each level
                                          and the whole design
-second IR window                         the 64-byte workload held to the IR
-                                         limit (not built yet)
+second IR window                         the 64-byte workload held to the
+                                         engine's IR share
 =======================================  ======================================
 
 What has run, and the figures, are in ``runs/`` and the README.

@@ -46,3 +46,5 @@ Records
   (top_route_2 is described there).
 - `engine_grid_2 <engine_grid_2.rst>`_: a second engine grid that meets the
   drop share and misses setup, not kept.
+- `ir_window_1 <ir_window_1.rst>`_: the engine's drop in the 64-byte
+  workload window, over its share as the virus window is.

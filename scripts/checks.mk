@@ -161,3 +161,25 @@ ir-maps:
 	  --cell 2 --scale 2 --limit-pct 0.4
 	$(CHECKS_REPO)/scripts/ir_map.py $(FINAL_TOP_RUN)/ir --name ir_pfe_top --out $(CHECKS_REPO)/runs \
 	  --cell 4 --scale 2 --limit-pct 2.0
+
+# Static drop in the 64-byte workload window, held to the engine's IR share
+FINAL_IR_WORK ?= $(CHECKS_REPO)/build/ir_window
+
+.PHONY: final-ir-window check-demo-ir-window
+
+final-ir-window:
+	taskset -c $(FINAL_CPUS) $(CHECKS_REPO)/scripts/ir_window.py --odb $(FINAL_ENGINE_ODB) --netlist $(FINAL_ENGINE_NETLIST) \
+	  --spef '$(FINAL_ENGINE_SPEF)' --out $(FINAL_IR_WORK)/pfe_engine --build $(FINAL_IR_WORK)/bench --jobs $(FINAL_THREADS)
+
+# The window is read one scope too high, at the bench, where only the port
+# names match the engine, and the limit is raised to 100% so that only the
+# annotation guard can fail it
+check-demo-ir-window:
+	mkdir -p $(FINAL_IR_WORK)
+	if taskset -c $(FINAL_CPUS) $(CHECKS_REPO)/scripts/ir_window.py --odb $(FINAL_ENGINE_ODB) --netlist $(FINAL_ENGINE_NETLIST) \
+	  --spef '$(FINAL_ENGINE_SPEF)' --out $(FINAL_IR_WORK)/demo_scope --build $(FINAL_IR_WORK)/bench --jobs $(FINAL_THREADS) \
+	  --scope engine_tb --limit-pct 100 > $(FINAL_IR_WORK)/demo_scope.log 2>&1; then \
+	  cat $(FINAL_IR_WORK)/demo_scope.log; echo "DEMO FAIL: the IR window passed without annotation"; exit 1; fi
+	cat $(FINAL_IR_WORK)/demo_scope.log
+	grep -q '^IR WINDOW FAIL: .*annotated' $(FINAL_IR_WORK)/demo_scope.log
+	@echo "DEMO PASS: the IR window fails when the VCD does not annotate the engine"

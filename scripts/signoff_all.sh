@@ -42,12 +42,6 @@ clock_slew() {
   echo "CLOCK SLEW PASS: no SDC sets a clock slew limit, so no own measurement is needed"
 }
 
-# The second IR window has no script yet
-second_ir_window() {
-  echo "SECOND IR WINDOW FAIL: no script holds the 64-byte workload to the IR limit yet"
-  return 1
-}
-
 # Build every level to GDS, the top on the final engine's views
 step build_engine make engine-views ENGINE_CORES="$jobs"
 step build_top make top-final ENGINE_LEF=build/pfe_engine/views/pfe_engine.lef \
@@ -73,7 +67,7 @@ step vt_design make final-vt-design
 step scan_engine make final-scan-engine
 step scan_top make final-scan-top
 step clock_slew clock_slew
-step second_ir_window second_ir_window
+step ir_window make final-ir-window
 
 # Summary of every item
 passed=0
