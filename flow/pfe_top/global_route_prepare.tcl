@@ -8,6 +8,30 @@
 set_routing_layers -signal M2-M8
 set_global_routing_layer_adjustment M8 1.0
 
+# Keep M2 and M3 wires 0.2 um off the engines' sides
+# The detailed router left an M2 via cover 13 nm from the left side of
+# u_engine_2 in top_route_3 and again in top_route_4, at a VIA23 on the M3
+# track 27 nm from the block's edge. Thin blockages beside each engine take
+# that track out.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set strip [expr {round(0.2 * $dbu)}]
+set strips 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach name {M2 M3} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    odb::dbObstruction_create [ord::get_db_block] $layer \
+      [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]
+    odb::dbObstruction_create [ord::get_db_block] $layer \
+      [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]
+    incr strips 2
+  }
+}
+puts "global_route_prepare: $strips routing blockages beside the engines"
+
 # Leave out the incremental routes around the skipped repairs
 # With the repairs skipped nothing changes between the flow's start and end
 # of an incremental route, so it is not run.
