@@ -46,5 +46,7 @@ Records
   (top_route_2 is described there).
 - `engine_grid_2 <engine_grid_2.rst>`_: a second engine grid that meets the
   drop share and misses setup, not kept.
+- `top_route_4 <top_route_4.rst>`_: the top's clock gates cloned over
+  their registers, setup at the tree stage from -217.6 to -33.8 ps.
 - `ir_window_1 <ir_window_1.rst>`_: the engine's drop in the 64-byte
   workload window, over its share as the virus window is.
