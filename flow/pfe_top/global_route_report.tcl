@@ -14,11 +14,15 @@ if {![info exists ::env(TOP_GRT_REPAIR)] || $::env(TOP_GRT_REPAIR) != 0} {
   repair_design_helper
   estimate_parasitics -global_routing
 
-  # Repair hold with 20 ps in hand, because the detailed route took a
+  repair_timing_helper -setup -max_buffer_percent 100
+
+  # Repair hold with 10 ps in hand, because the detailed route took a
   # further 20 ps (SS) to 46 ps (FF) of hold from the global route's figures
-  # in top_route_3
-  set ::env(HOLD_SLACK_MARGIN) 20
-  repair_timing_helper -max_buffer_percent 100
+  # in top_route_3. With 20 ps the repair kept revisiting endpoints that it
+  # could not mend (the worst a scan input at -34.1 ps against the margin)
+  # and had not ended after 2,200 iterations, so the iterations are capped.
+  set ::env(HOLD_SLACK_MARGIN) 10
+  repair_timing_helper -hold -max_buffer_percent 100 -max_iterations 1200
   detailed_placement
   check_placement -verbose
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
