@@ -4,8 +4,9 @@ top_route_4
 The top's tree stage rebuilt with cloned clock gates, from the placed top
 of top_route_3, and routed. Made by ``make top-cts top-route`` with 6
 threads in ``build/pfe_top4`` at commit 1ef66f4 (the gate clones). The
-final stage was not run, because the routing blockage of top_route_5
-changed the route stage's inputs.
+routing blockage of top_route_5 then changed the route stage's inputs, so
+the final stage (fill, extraction and the final report, no GDS) was run
+on this route by the flow's ``do-final`` target directly.
 
 Cause
 -----
@@ -50,6 +51,8 @@ Hold at global route, SS / FF      -53.1 / -55.0    -30.6 / -33.4
 Global route overflow              3,146            2,826
 Detailed route                     1 violation      1 violation
                                    (55 min)         (58 min)
+Final setup                        -231.9           -88.2
+Final hold, SS / FF                -73.8 / -101.2   -96.0 / -84.5
 =================================  ===============  ===============
 
 The spread in the flow's report stays at 262 ps because it counts the
@@ -58,6 +61,13 @@ lockup latches, which are left out of the balancing and arrive from
 890 and 980 ps at the tree stage (an own STA session at SS with placement
 parasitics). The worst paths at global route are the clones' enables from
 ``st_valid`` (-75.6 ps) and the broadcast router's select paths.
+
+The routed clock no longer matches the global route's estimate. At the
+final report the north strip's registers arrive at 896.3 ps on average and
+the spine's at 954.6 ps, where the global route gave 929.7 and 936.9 ps, so
+the short paths from the north strip into the spine lose about 50 ps of
+hold, and the worst is a scan hop into ``g_column[1].u_node`` at -96.0 ps.
+The clones' enables stay the worst setup paths at -88.2 ps.
 
 The detailed route left one marker, as top_route_3 did, beside the left
 side of ``u_engine_2``:
