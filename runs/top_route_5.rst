@@ -1,0 +1,106 @@
+top_route_5
+===========
+
+The top built by ``make signoff`` from a clean checkout of commit 5013253,
+with 6 threads (``TOP_CORES``), on the engine that the same run rebuilt.
+It has the cloned clock gates of top_route_4, the repair on the global
+route (``flow/pfe_top/global_route_report.tcl``) and routing blockages on
+M2 and M3 in strips of 0.2 um beside each engine
+(``flow/pfe_top/global_route_prepare.tcl``). Its sign-off run is in
+``runs/signoff_pfe_top.txt``.
+
+Repair on the global route
+--------------------------
+
+The flow's repair after the global route stays off, because its
+incremental route did not end with the top's remaining overflow. The hook
+after the global route now repairs slew, capacitance, setup and then hold
+on the global route's parasitics, legalizes and routes the whole top again
+(about five minutes). The first attempt repaired hold with 20 ps of margin
+and was stopped after 45 minutes and 2,200 iterations, with the worst
+endpoint (a scan input) still at -34.1 ps against the margin and TNS
+-124 ps unchanged. Hold is now repaired with 10 ps of margin and at most
+1,200 iterations:
+
+::
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 225 hold buffers.
+   Took 2006 seconds: source .../flow/pfe_top/global_route_report.tcl
+
+Routing blockages
+-----------------
+
+In top_route_3 and top_route_4 the detailed router left one M2 spacing
+marker beside the left side of ``u_engine_2``, at a VIA23 on the M3 track
+27 nm from the block. With the strips the detailed route ends with no
+violation:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 744542 um.
+
+Results
+-------
+
+=================================  ===============  ===============  ===============
+Figure (ps, SS unless noted)       top_route_3      top_route_4      top_route_5
+=================================  ===============  ===============  ===============
+Setup at the tree stage            -217.6           -33.8            -33.8
+Setup at global route              -266.0           -75.6            -55.4 (repaired)
+Hold at global route, SS / FF      -53.1 / -55.0    -30.6 / -33.4    -2.4 / -30.0
+Global route overflow              3,146            2,826            2,735
+Detailed route                     1 violation      1 violation      0 violations
+Final setup                        -231.9           -88.2            -88.1
+Final hold, SS / FF                -73.8 / -101.2   -96.0 / -84.5    -33.1 / -100.2
+Cells after routing                39,156           32,988           34,890
+Utilization of the top's rows      86.7%            86.5%            86.6%
+=================================  ===============  ===============  ===============
+
+The final figures are the flow's own report, with the engines by their
+Liberty views. The global route stage took 37 minutes with the repair and
+the detailed route 54 minutes.
+
+What the routed top shows
+-------------------------
+
+The routed clock does not keep the balance that the tree stage and the
+global route estimated. In the final report the engine clock pins arrive
+at 749.7, 772.1, 663.2 and 650.4 ps (engines 0 to 3, the south row the
+same), where the global route gave 625 to 637 ps. The west feed's spine
+leg from ``clkspine_137`` (515.5, 139.6 um) to ``clkspine_138``
+(451.7, 139.3 um), 64 um apart next to the hub, is routed 336.8 um long,
+232 um of it on M7, and ``clkspine_138`` comes 125 ps after its driver.
+The north strip's registers arrive at 898.4 ps on average against
+950.2 ps for the spine's, where the global route had them within 8 ps.
+The worst hold paths of the final report run from the north strip into
+the spine, along scan hops, and from the top into ``u_engine_1``, and
+``scan_out[5]`` behind engine 1 misses setup in functional mode, which
+matches these shifts.
+
+The worst setup paths are the broadcast router's select paths into
+``u_router/broadcast_fields`` (-88.1 ps) and the clones' enables from
+``st_valid`` (-70.4 ps). A clone is clocked by the ICG delay (about 50 ps)
+ahead of its registers, and an enable that comes from a port with 500 ps
+of its budget used leaves no more room at SS with 5% OCV on a clock
+latency of about 940 ps.
+
+The clones also break the clock slew limit. Sign-off reads 1,325 of 6,319
+register clock pins over 60 ps at TT (worst 314.85 ps at
+``g_port[0].u_spine/u_buffer/skid_data[52]$_DFF_P_/CLK``). An own STA
+session on the same netlist and TT parasitics counts the pins by their
+driver: 1,316 of the 6,040 pins behind a clone are over, against 9 of the
+287 behind buffers. An ``ICGx4_ASAP7_75t_L`` does not drive 24 registers
+and their wire within 60 ps, so a clone must take about half as many.
+
+Next step
+---------
+
+The clock nets are routed by the signal router with no layer range and no
+priority, so a clock leg can take a detour wherever the global route is
+congested, as the spine leg above did next to the hub, and the long lines
+run mostly on M4 (67 to 83% of their length in top_route_3). Routing the
+clock nets first, on a layer range of their own (M5 to M7, where the tree
+stage's estimate already puts them), should keep the routed tree close to
+its estimate. That was not tried in this run.
