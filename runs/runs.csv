@@ -16,3 +16,4 @@ top_route_2,detailed route (final not run),-216.7 (tree),-2830,-75.4 (FF; tree),
 top_route_3,detailed route and final,-231.9 (final report),-14629,-101.2 (FF),21 (M7) / 3146,1,5232,1caa24d
 engine_grid_2,routed and ECO,-55.4 (final report),-177,+3.0 (FF),0,0,,4e6e9af (branch exp-engine-grid2)
 top_route_4,detailed route and final report (no GDS),-88.2 (final report),-2892,-96.0 (SS),2826,1,4704,1ef66f4
+top_route_5,signoff (make signoff build),-88.1 (signoff),-2045,-100.2 (FF),2735,0,4878,5013253

@@ -48,5 +48,8 @@ Records
   drop share and misses setup, not kept.
 - `top_route_4 <top_route_4.rst>`_: the top's clock gates cloned over
   their registers, setup at the tree stage from -217.6 to -33.8 ps.
+- `top_route_5 <top_route_5.rst>`_: the top built by ``make signoff`` with
+  the repair on the global route and no routing marker, and its sign-off
+  run.
 - `ir_window_1 <ir_window_1.rst>`_: the engine's drop in the 64-byte
   workload window, over its share as the virus window is.

@@ -62,6 +62,43 @@ The final figures are the flow's own report, with the engines by their
 Liberty views. The global route stage took 37 minutes with the repair and
 the detailed route 54 minutes.
 
+Sign-off
+--------
+
+``signoff run signoff/pfe_top.toml --record -j 7`` on this top ended in
+SIGNOFF FAIL with 23 checks passing, DRC (3,550 s) and LVS among them:
+
+::
+
+   OPEN  slack        22 of 30 items passed, 363 s
+           fail setup/func/SS: -0.088149 ns (at least 0), u_router/select[7]$_SDFFE_PN0P_/QN to u_router/broadcast_fields[17]$_DFF_P_/D; 113 of 14076 endpoints miss
+           fail hold/func/FF: -0.10024 ns (at least 0), g_port[1].u_spine/u_buffer/out_data[16]$_DFF_P_/QN to u_engine_1/st_data[16]; 1339 of 14076 endpoints miss
+   OPEN  clocks       5 of 10 items passed, 1084 s
+           fail slew/func/TT: 314.85 ps (at most 60), g_port[0].u_spine/u_buffer/skid_data[52]$_DFF_P_/CLK; 1325 of 6319 pins over
+   OPEN  electrical   7 of 13 items passed, 361 s
+           fail slew/func/SS: 55 pins over; worst g_port[5].u_spine/place7791/A 0.3956 ns (at most 0.32)
+   FAIL  gatesim      23 of 24 items passed, 1161 s
+           fail final/test=scan: fails from seed1, seed2, seed3, ones: BENCH FAIL engine 4 record a5c1051c96 does not match its stream
+   PASS  ir           2 of 2 items passed, 1254 s
+   SIGNOFF FAIL pfe_top (not signed off): 23 passed; failed: gatesim, routing; open: slack, clocks, electrical, levels
+
+The routing check failed only on the pending row of the earlier marker,
+which this route no longer has. The static drop is 0.98% (VDD) and 1.20%
+(VSS) against 2.0%. The own checks on this top read a hierarchy spread of
+312.4 ps at SS and 239.0 ps at FF (``make final-skew-top``) and flat setup
+-136.3 ps at SS and hold -109.5 ps at FF (``make final-timing``).
+
+The scan test of the gate-level simulation passed on top_route_3 and fails
+here on engine 4 for every seed. After 400 cycles of noise and a reset the
+bench reads back a table word of engine 4 that differs from the one it
+loaded. With the cloned gates the scan order by clock leaf changed, and
+the first 400 positions of the chains now hold registers of every port's
+stream buffers. The likely cause is a beat of noise left in flight there
+that reaches engine 4 after ``scan_en`` falls and before the reset takes
+hold, which the specification's scan procedure forbids for a pattern and
+the bench's noise does not avoid. That was reasoned from the log and the
+chain order and has not been traced in a waveform.
+
 What the routed top shows
 -------------------------
 

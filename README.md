@@ -17,10 +17,12 @@ The design is **not signed off**. Both levels are routed to GDS and each
 has a full `signoff` run recorded in `runs/signoff.csv`. The engine's run
 (engine_cts_3) ends in SIGNOFF OPEN: 26 checks pass, and its static IR drop
 and data slew limits are open. The top's latest run (top_route_5, built by
-`make signoff` from a clean checkout of commit 5013253) passes LVS,
-equivalence with the synthesized netlist and with the RTL, grid, power,
-static IR drop, the benches and coverage among its checks, and its route
-has no marker.
+`make signoff` from a clean checkout of commit 5013253) ends in SIGNOFF
+FAIL with 23 checks passing, among them DRC, LVS, equivalence with the
+synthesized netlist and with the RTL, grid, power, static IR drop (0.98%
+and 1.20% against 2.0%), the benches, coverage and mutants. Its route has
+no marker, and the routing check failed only on a pending row that the run
+showed to be closed.
 It misses setup by 88 ps and hold by 100 ps, its port-register skew and
 clock slew limits (1,325 register clock pins over 60 ps at TT behind the
 cloned clock gates) and its data slew limit on 55 pins, and the scan test
@@ -46,9 +48,9 @@ its reason.
 | SLVT share of cells | <= 28% | engine 9.1%, top 0%, whole design 7.8% on the final layouts | engine_cts_3, top_route_5 | 5013253 |
 | Top channels | <= 12 um | 10 um, 12 um spine, on the final top | top_route_5 | 5013253 |
 | Engine clock skew | <= 80 ps | 104.6 ps SS, 74.6 ps FF routed (open) | engine_cts_3 | 438f736 |
-| Hierarchy clock skew | <= 100 ps | 190.5 ps SS, 158.6 ps FF on the final layouts (open) | top_route_3, `make final-skew-top` | 1caa24d |
+| Hierarchy clock skew | <= 100 ps | 312.4 ps SS, 239.0 ps FF on the final layouts (open; 190.5 / 158.6 ps in top_route_3) | top_route_5, `make final-skew-top` | 5013253 |
 | Engine static IR drop at virus load | <= 0.4% | 0.786% VDD, 0.800% VSS (open) | engine_route_1, engine_grid_1 | 438f736 |
-| Top static IR drop | <= 2.0% | 1.21% VDD, 1.39% VSS | top_route_3, signoff | 1caa24d |
+| Top static IR drop | <= 2.0% | 0.98% VDD, 1.20% VSS | top_route_5, signoff | 5013253 |
 | Engine cells | plan 27,000 | 20,042 synthesized at `GROUPS` = 8 | engine_placement_1 | a37a49e |
 | Top cells | plan 14,000 | 19,463 synthesized, 34,890 routed (clock tree, hold and slew repair) | top_route_5 | 5013253 |
 | Line and branch coverage | >= 90% | engine 99.4% / 98.6%, top 100% / 99.4%; in CI | bench_1 | 95e9599 |
