@@ -141,3 +141,24 @@ run mostly on M4 (67 to 83% of their length in top_route_3). Routing the
 clock nets first, on a layer range of their own (M5 to M7, where the tree
 stage's estimate already puts them), should keep the routed tree close to
 its estimate. That was not tried in this run.
+
+Trials started after this run
+-----------------------------
+
+Two trials on the same placed top run in scratch folders (branch
+``exp-top6``, commit 9038325). Only their first stages had ended at this
+commit.
+
+- Clock nets on M5 to M7 in the global route (``set_routing_layers -clock
+  M5-M7``), on the tree of this run. Before the repair on the global route
+  it read setup -90.3 ps and hold -27.3 / -30.2 ps (SS / FF), with the
+  engine clock pins between 588.6 and 610.7 ps, against 619.1 to 627.1 ps
+  and hold -48.3 / -48.3 ps in this run. The detailed route had not
+  started.
+- Clones of at most 12 registers. The 57 gates became 513, and the tree
+  stage read setup -52.9 ps (the clones' enables, against -33.8 ps with
+  24) and hold +9.7 / +2.6 ps. An own STA session at TT with placement
+  parasitics counts 147 of the 6,040 register clock pins behind clones
+  over 60 ps, against 1,143 for this run's tree, so the tree stage's
+  estimate had already shown the slew misses that sign-off read.
+
