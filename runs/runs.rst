@@ -51,5 +51,7 @@ Records
 - `top_route_5 <top_route_5.rst>`_: the top built by ``make signoff`` with
   the repair on the global route and no routing marker, and its sign-off
   run.
+- `make_signoff_1 <make_signoff_1.rst>`_: the first ``make signoff`` run
+  to its end, from a clean checkout.
 - `ir_window_1 <ir_window_1.rst>`_: the engine's drop in the 64-byte
   workload window, over its share as the virus window is.

@@ -77,7 +77,7 @@ echo "make signoff summary"
 for result in "$log"/*.result; do
   name=$(basename "$result" .result)
   state=$(cat "$result")
-  printf '  %-20s %-5s %s\n' "$name" "$state" "$(tail -n 1 "$log/$name.log" | cut -c1-120)"
+  printf '  %-20s %-5s %s\n' "$name" "$state" "$(grep -v '^make' "$log/$name.log" | tail -n 1 | cut -c1-120)"
   if [ "$state" = pass ]; then
     passed=$((passed + 1))
   else

@@ -98,10 +98,10 @@ Open:
 - The top's data slew (55 pins at SS) and the gate-level scan test, which
   fails on engine 4 after the scan order changed (likely a beat of noise
   left in flight after shifting; not traced).
-- `make signoff` was started from a clean checkout of commit 5013253. It
-  rebuilt both levels to GDS (the top here is top_route_5) and ran the
-  engine's sign-off; its top sign-off and own checks had not ended at this
-  commit.
+- `make signoff` ran to its end from a clean checkout of commit 5013253
+  (make_signoff_1): both builds, both sign-off runs and the own checks, 14
+  steps passing and 6 failing on the misses above (the two sign-off
+  verdicts, both skew checks, flat timing and the second IR window).
 
 ## Tools
 
