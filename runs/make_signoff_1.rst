@@ -48,4 +48,5 @@ that the lock check was not applicable in the clone (25 and 22 checks pass
 instead of 26 and 23). The summary printed make's last line for most
 steps, so the figures above were taken from each step's log; the script
 now prints each log's last line that make did not write. The whole run,
-with the engine's build, took about 5 hours 20 minutes of wall time.
+from its second start, took 3 hours 15 minutes of wall time, 97 minutes of it
+the top's build.

@@ -146,15 +146,17 @@ Trials started after this run
 -----------------------------
 
 Two trials on the same placed top run in scratch folders (branch
-``exp-top6``, commit 9038325). Only their first stages had ended at this
-commit.
+``exp-top6``, commit 9038325). Neither reached a routed top.
 
 - Clock nets on M5 to M7 in the global route (``set_routing_layers -clock
   M5-M7``), on the tree of this run. Before the repair on the global route
   it read setup -90.3 ps and hold -27.3 / -30.2 ps (SS / FF), with the
   engine clock pins between 588.6 and 610.7 ps, against 619.1 to 627.1 ps
-  and hold -48.3 / -48.3 ps in this run. The detailed route had not
-  started.
+  and hold -48.3 / -48.3 ps in this run. After the repair and the second
+  global route it read setup -55.7 ps and hold -11.0 / -11.7 ps, with the
+  engine pins between 586.3 and 593.3 ps (this run: -55.4 ps and
+  -2.4 / -30.0 ps). It was stopped early in its detailed route, so whether
+  the routed clock keeps that balance is not known.
 - Clones of at most 12 registers. The 57 gates became 513, and the tree
   stage read setup -52.9 ps (the clones' enables, against -33.8 ps with
   24) and hold +9.7 / +2.6 ps. An own STA session at TT with placement
