@@ -26,13 +26,17 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 
 # Timing repair
 # Hold keeps a margin for the few picoseconds that flat timing of the
-# assembled top reads worse than the engine alone. Slew and capacitance are
+# assembled top reads worse than the engine alone, and for the routed wires:
+# with 5 ps, engine_route_2 lost 7 ps of hold from the global route to
+# sign-off on two scan inputs (-2.4 ps at FF). Slew and capacitance are
 # repaired with margins at the tree and on the global route, because the
 # routed engine read 72 data pins over the 320 ps limit after repair to the
-# limit itself.
+# limit itself. With a 20% margin (256 ps) the routed engine still read
+# 325 ps on a 73-load net 33 um long, 27% over the target, so the margin is
+# 30% (224 ps).
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 5
-export SLEW_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
+export SLEW_MARGIN = 30
 export CAP_MARGIN = 10
 
 # Routing

@@ -75,6 +75,75 @@ foreach position $row_ends {
   incr added
 }
 puts "pdn: $added M5 strap pairs added at the row ends beside the context macro"
+
+# Strap the bank row ends that lie far from a logic strap
+# In engine_route_2 the worst drop of the engine (5.97 mV VDD, 5.88 mV VSS)
+# lay at two pin channels whose rows end at a bank halo 4.3 and 4.7 um from
+# the nearest logic strap, while the channel ends within 3.2 um stayed under
+# 3.5 mV. Each row end beside a bank halo whose nearest logic pair on the row
+# side lies more than 3.5 um away gets one pair, placed like the pairs beside
+# the context macro. A row end that meets another macro's halo has no rows.
+set far_limit 3.5
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+proc pdn_in_halo {boxes x y halo} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $halo && $x < $x1 + $halo && $y > $y0 - $halo && $y < $y1 + $halo} {
+      return 1
+    }
+  }
+  return 0
+}
+set pairs [lmap position $row_ends {expr {$position}}]
+set bank_added 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] / double($dbu)}]
+  set x1 [expr {[$box xMax] / double($dbu)}]
+  set y_mid [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  # Each side: the row end, the side the rows lie on, the pair's position
+  foreach {row_end side position} [list \
+      [expr {$x0 - $row_halo}] -1 [expr {$x0 - $row_halo - 0.462}] \
+      [expr {$x1 + $row_halo}] 1 [expr {$x1 + $row_halo + 0.15}]] {
+    if {$row_end - 0.5 < $core_x0 || $row_end + 0.5 > $core_x0 + $core_width || \
+        [pdn_in_halo $macro_boxes [expr {$row_end + 0.5 * $side}] $y_mid $row_halo]} {
+      continue
+    }
+    # The nearest logic pair on the row side, counted from its first strap
+    set k [expr {($row_end - $core_x0 - $logic_offset) / $logic_pitch}]
+    set k [expr {$side > 0 ? ceil($k - 0.02) : floor($k + 0.02)}]
+    set nearest [expr {$core_x0 + $logic_offset + $k * $logic_pitch}]
+    if {abs($nearest - $row_end) <= $far_limit} {
+      continue
+    }
+    set clash 0
+    foreach other $pairs {
+      if {abs($other - $position) < 0.8} {
+        set clash 1
+      }
+    }
+    if {$clash} {
+      continue
+    }
+    add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} \
+      -pitch $core_width -offset [expr {$position - $core_x0}] -number_of_straps 1
+    lappend pairs $position
+    puts [format "pdn: M5 strap pair at x %.3f um, %.2f um from the nearest logic pair" \
+      $position [expr {abs($nearest - $row_end)}]]
+    incr bank_added
+  }
+}
+puts "pdn: $bank_added M5 strap pairs added at bank row ends far from a logic strap"
 foreach offset $strap_offsets {
   add_pdn_stripe -grid {top} -layer {M6} -width $strap_width -spacing $strap_spacing \
     -pitch $band_period -offset $offset
