@@ -31,12 +31,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 # sign-off on two scan inputs (-2.4 ps at FF). Slew and capacitance are
 # repaired with margins at the tree and on the global route, because the
 # routed engine read 72 data pins over the 320 ps limit after repair to the
-# limit itself. With a 20% margin (256 ps) the routed engine still read
-# 325 ps on a 73-load net 33 um long, 27% over the target, so the margin is
-# 30% (224 ps).
+# limit itself. With a 20% margin (256 ps) the routed engine_route_2 still
+# read 325 ps at FF on a 73-load net 33 um long; a margin of 30% added
+# repair buffers on the bank data nets, and the global route then ended
+# with 14 overflows at the banks' corners (GRT-0116), so the margin stays
+# at 20%.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
-export SLEW_MARGIN = 30
+export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 
 # Routing
