@@ -25,19 +25,21 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 	-macro_clustering_size 2 -macro_clustering_max_diameter 40
 
 # Timing repair
-# Hold keeps a margin for the few picoseconds that flat timing of the
-# assembled top reads worse than the engine alone, and for the routed wires:
-# with 5 ps, engine_route_2 lost 7 ps of hold from the global route to
-# sign-off on two scan inputs (-2.4 ps at FF). Slew and capacitance are
+# Hold keeps a margin of 5 ps for the few picoseconds that flat timing of the
+# assembled top reads worse than the engine alone. With 10 ps the tree stage
+# added 4,062 hold buffers in place of 2,659, many on the bank data nets,
+# and the global route ended with 11 overflows at the banks' corners
+# (GRT-0116); the two scan-input endpoints that engine_route_2 left 2.4 ps
+# short at FF are mended by the ECO stage instead. Slew and capacitance are
 # repaired with margins at the tree and on the global route, because the
 # routed engine read 72 data pins over the 320 ps limit after repair to the
 # limit itself. With a 20% margin (256 ps) the routed engine_route_2 still
-# read 325 ps at FF on a 73-load net 33 um long; a margin of 30% added
-# repair buffers on the bank data nets, and the global route then ended
-# with 14 overflows at the banks' corners (GRT-0116), so the margin stays
-# at 20%.
+# read 325 ps at FF on a 73-load net 33 um long. A margin of 30%, tried
+# together with the 10 ps hold margin, changed the tree stage's cell count
+# little (25,195 against 25,188) and did not reach that net, so the margin
+# stays at 20% and the ECO stage repairs the routed misses.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 
