@@ -48,11 +48,12 @@ TOP_INPUTS.cts = $(TOP_BUILD)/placed.odb flow/pfe_top/config.mk flow/pfe_top/lay
   $(addprefix flow/pfe_top/,parasitics.tcl clock_procs.tcl cts_pre.tcl cts_post.tcl scan_order.tcl stage_report.tcl) \
   $(ENGINE_LIB) $(ENGINE_FAST_LIB)
 TOP_INPUTS.route = $(TOP_BUILD)/cts.odb flow/pfe_top/global_route_prepare.tcl flow/pfe_top/global_route_report.tcl
-TOP_INPUTS.eco = $(TOP_BUILD)/routed.odb flow/common/eco.tcl constraints/pfe_top.sdc $(ENGINE_LIB) $(ENGINE_FAST_LIB)
+TOP_INPUTS.eco-clock = $(TOP_BUILD)/routed.odb flow/pfe_top/eco_clock.tcl constraints/pfe_top.sdc $(ENGINE_LIB) $(ENGINE_FAST_LIB)
+TOP_INPUTS.eco = $(TOP_BUILD)/eco_clock.odb flow/common/eco.tcl constraints/pfe_top.sdc $(ENGINE_LIB) $(ENGINE_FAST_LIB)
 TOP_INPUTS.final = $(TOP_BUILD)/eco.odb flow/pfe_top/final_prepare.tcl flow/pfe_top/final_report.tcl $(ENGINE_GDS)
 TOP_INPUTS.routed-picture = $(TOP_BUILD)/final/6_final.odb flow/pfe_top/picture.py
 
-.PHONY: top-synth top-floorplan top-place top-ir-grid top-picture top-cts top-route top-eco top-final top-routed-picture \
+.PHONY: top-synth top-floorplan top-place top-ir-grid top-picture top-cts top-route top-eco-clock top-eco top-final top-routed-picture \
   top-clean FORCE
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -61,6 +62,7 @@ top-ir-grid: $(TOP_BUILD)/ir_grid/summary.txt
 top-picture: $(TOP_BUILD)/placed.png
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/routed.odb
+top-eco-clock: $(TOP_BUILD)/eco_clock.odb
 top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final/6_final.odb
 top-routed-picture: $(TOP_BUILD)/routed.png
@@ -68,7 +70,7 @@ top-routed-picture: $(TOP_BUILD)/routed.png
 # Rewrite a stage's stamp only when the hash of its inputs changes
 $(TOP_STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(abspath $(ENGINE_LEF) $(ENGINE_LIB)) $(TOP_DONT_USE_SYNTH) $(TOP_DONT_USE) $(if $(filter cts route eco final,$*),$(abspath $(ENGINE_FAST_LIB)) $(FLOW_HOME))"; \
+	@{ echo "$(abspath $(ENGINE_LEF) $(ENGINE_LIB)) $(TOP_DONT_USE_SYNTH) $(TOP_DONT_USE) $(if $(filter cts route eco-clock eco final,$*),$(abspath $(ENGINE_FAST_LIB)) $(FLOW_HOME))"; \
 	  sha256sum $(TOP_INPUTS.$*) | cut -c1-64; } \
 	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "pfe_top: $* inputs changed"; fi
@@ -80,6 +82,7 @@ $(TOP_STAMPS)/ir-grid.hash: $(TOP_INPUTS.ir-grid)
 $(TOP_STAMPS)/picture.hash: $(TOP_INPUTS.picture)
 $(TOP_STAMPS)/cts.hash: $(TOP_INPUTS.cts)
 $(TOP_STAMPS)/route.hash: $(TOP_INPUTS.route)
+$(TOP_STAMPS)/eco-clock.hash: $(TOP_INPUTS.eco-clock)
 $(TOP_STAMPS)/eco.hash: $(TOP_INPUTS.eco)
 $(TOP_STAMPS)/final.hash: $(TOP_INPUTS.final)
 $(TOP_STAMPS)/routed-picture.hash: $(TOP_INPUTS.routed-picture)
@@ -124,12 +127,27 @@ $(TOP_BUILD)/routed.odb: $(TOP_STAMPS)/route.hash
 	cp $(TOP_RESULTS)/5_route.odb $@
 	@grep -h 'DRT-0199\|Total wire length' $(TOP_LOGS)/5_2_route.log | tail -3
 
+# Clock balance and slew repair on the routed database: delay buffers in
+# front of the early taps on the extracted wires, buffers on nets over the
+# slew limit, then the detailed route again from the global route's guides
+$(TOP_BUILD)/eco_clock.odb: $(TOP_STAMPS)/eco-clock.hash
+	@echo "pfe_top: clock ECO"
+	mkdir -p $(TOP_BUILD)/eco_clock
+	for step in extract apply; do \
+	  ECO_STEP=$$step ECO_WORK=$(abspath $(TOP_BUILD)/eco_clock) ECO_ODB=$(abspath $(TOP_BUILD)/routed.odb) \
+	  ECO_SPEF=$(abspath $(TOP_BUILD)/eco_clock/routed.spef) ECO_OUT=$(abspath $@) ECO_SDC=$(abspath constraints/pfe_top.sdc) \
+	  ECO_SLOW_LIBS="$(abspath $(ENGINE_LIB))" ECO_FAST_LIBS="$(abspath $(ENGINE_FAST_LIB))" \
+	  openroad -exit -no_init -threads $(TOP_CORES) flow/pfe_top/eco_clock.tcl > $(TOP_BUILD)/eco_clock/eco_clock_$$step.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/eco_clock/eco_clock_$$step.log; exit 1; }; \
+	done
+	@grep -h '^eco_clock:' $(TOP_BUILD)/eco_clock/eco_clock_apply.log | tail -4
+
 # Timing ECO on the routed database by flavour swaps, which need no new routing
 $(TOP_BUILD)/eco.odb: $(TOP_STAMPS)/eco.hash
 	@echo "pfe_top: timing ECO"
 	mkdir -p $(TOP_BUILD)/eco
 	for step in choose apply; do \
-	  ECO_STEP=$$step ECO_WORK=$(abspath $(TOP_BUILD)/eco) ECO_ODB=$(abspath $(TOP_BUILD)/routed.odb) \
+	  ECO_STEP=$$step ECO_WORK=$(abspath $(TOP_BUILD)/eco) ECO_ODB=$(abspath $(TOP_BUILD)/eco_clock.odb) \
 	  ECO_OUT=$(abspath $(TOP_RESULTS)/5_route.odb) ECO_SDC=$(abspath constraints/pfe_top.sdc) \
 	  ECO_SLOW_LIBS="$(abspath $(ENGINE_LIB))" ECO_FAST_LIBS="$(abspath $(ENGINE_FAST_LIB))" \
 	  openroad -exit -no_init -threads $(TOP_CORES) flow/common/eco.tcl > $(TOP_BUILD)/eco/eco_$$step.log 2>&1 \

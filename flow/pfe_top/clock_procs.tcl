@@ -135,21 +135,43 @@ proc fan_out {net sinks prefix x y} {
 
 # Split sinks into clusters of at most size by position
 # The sinks are cut across the longer side of their spread, in proportion to
-# the number of clusters each side needs, until each part fits.
-proc split_clusters {sinks size} {
-  if {[llength $sinks] <= $size} {
+# the number of clusters each side needs, until each part fits. With span
+# above zero (dbu), a part that fits in number but whose spread (width plus
+# height) is larger is cut at the widest gap along its longer side, so that
+# stray sinks leave it.
+proc split_clusters {sinks size {span 0}} {
+  if {[llength $sinks] <= 1} {
     return [list $sinks]
   }
   set points [lmap sink $sinks {list $sink {*}[centre [$sink getBBox]]}]
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set wide [expr {$dx >= $dy}]
   set points [lsort -integer -index [expr {$wide ? 1 : 2}] $points]
-  set count [expr {int(ceil([llength $sinks] / double($size)))}]
-  set first [expr {int(round([llength $sinks] * ($count / 2) / double($count)))}]
   set sinks [lmap point $points {lindex $point 0}]
-  return [concat [split_clusters [lrange $sinks 0 [expr {$first - 1}]] $size] \
-    [split_clusters [lrange $sinks $first end] $size]]
+  if {[llength $sinks] <= $size} {
+    if {$span <= 0 || $dx + $dy <= $span} {
+      return [list $sinks]
+    }
+    # Cut at the widest gap
+    set axis [expr {$wide ? 1 : 2}]
+    set first 1
+    set gap -1
+    for {set i 1} {$i < [llength $points]} {incr i} {
+      set step [expr {[lindex $points $i $axis] - [lindex $points [expr {$i - 1}] $axis]}]
+      if {$step > $gap} {
+        set gap $step
+        set first $i
+      }
+    }
+  } else {
+    set count [expr {int(ceil([llength $sinks] / double($size)))}]
+    set first [expr {int(round([llength $sinks] * ($count / 2) / double($count)))}]
+  }
+  return [concat [split_clusters [lrange $sinks 0 [expr {$first - 1}]] $size $span] \
+    [split_clusters [lrange $sinks $first end] $size $span]]
 }
 
 # Move loads onto a chain of delay buffers fed from their net

@@ -46,8 +46,13 @@ puts [format "cts_pre: trunk from (%.1f, %.1f) to the hub at (%.1f, %.1f) um" \
 # sinks, so that they sit at the leaves of the tree like registers. With 24
 # registers a clone left 1,316 register clock pins over 60 ps of slew at TT
 # in top_route_5, and with 12 the tree-stage estimate of that count fell from
-# 1,143 to 147.
+# 1,143 to 147. In top_route_7 the 214 pins still over 60 ps sat behind
+# clones whose registers spread up to 130 um by 77 um (225 ps at the worst
+# pin), because a cut by count leaves stray registers in a cluster, so a
+# cluster is also cut while its registers spread over more than gate_span
+# (width plus height).
 set gate_size 12
+set gate_span [expr {30 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set gates 0
 set clones 0
@@ -64,7 +69,7 @@ foreach iterm $sinks {
       $load disconnect
     }
   }
-  set clusters [split_clusters $loads $gate_size]
+  set clusters [split_clusters $loads $gate_size $gate_span]
   set index 0
   foreach cluster $clusters {
     set x [expr {round([average [lmap load $cluster {lindex [centre [$load getBBox]] 0}]])}]

@@ -1,0 +1,231 @@
+# Top clock balance and slew repair on the routed database
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# Read both corners, with the engine's views
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {L R SL} {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${tag}_nldm_*.lib*]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  foreach lib $::env(ECO_[string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_ODB)
+set block [ord::get_db_block]
+
+# Extract the routed wires in a session of its own
+# Extraction drops the router's patches from the database, so this session
+# never writes it.
+if {$::env(ECO_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(ECO_SPEF)
+  puts "eco_clock: wrote $::env(ECO_SPEF)"
+  exit
+}
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+source /opt/signoff/sdc.tcl
+
+proc average {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Give the extracted register arrivals behind each clock tap in ps
+# A register's time is its slow arrival averaged with its fast deviation
+# from the mean scaled to the slow corner, as in the tree's balancing.
+proc tap_groups {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set scale [expr {[dict get $means slow] / [dict get $means fast]}]
+  set groups [dict create]
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[string match DLL* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set time [expr {([dict get $corners slow] + ([dict get $corners fast] - [dict get $means fast]) * $scale \
+      + [dict get $means slow]) / 2 * 1e12}]
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 80 && $net ne "NULL"} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[string match clktap_* [$inst getName]]} {
+        dict lappend groups [$inst getName] $time
+        break
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} {
+        set input [$inst findITerm CLK]
+      }
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  return $groups
+}
+
+# Measure the taps on the extracted wires
+# The tree is balanced on placement estimates. In the routed development
+# top (top_route_6) the taps fed from the hub came 30 to 50 ps later than
+# estimated and the north strip's taps 20 to 35 ps earlier, which left
+# hold misses of up to 50 ps at FF from the north strip into the spine.
+set groups [tap_groups]
+set latest -1e9
+dict for {tap times} $groups {
+  set latest [expr {max($latest, [average $times])}]
+  puts [format "eco_clock: %s %d registers at %.1f ps" $tap [llength $times] [average $times]]
+}
+
+# Delay each early tap with buffers at its input
+# A BUFx4 stage took 24 ps at the slow corner in the tree's balancing. A tap
+# gets a buffer only when it is three quarters of a stage early.
+set stage_delay 24.0
+set counts [dict create]
+dict for {tap times} $groups {
+  set count [expr {min(6, int(floor(($latest - [average $times]) / $stage_delay + 0.25)))}]
+  if {$count >= 1} {
+    dict set counts $tap $count
+  }
+}
+if {![dict size $counts]} {
+  puts "eco_clock: every tap within three quarters of a stage"
+}
+set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set changed_nets {}
+set new_buffers {}
+set added 0
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    lappend fillers [[$inst getMaster] getName]
+  }
+}
+set fillers [lsort -unique $fillers]
+remove_fillers
+
+# Lock every cell, so that legalizing moves only the new buffers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# Route every net globally as the flow does, then mark the changes
+# The router needs an empty M8 on top to keep M7's tracks over the engines
+# (see global_route_prepare.tcl) and keeps the overflow at the spine's
+# centre for the detailed router, which left none in the routed database.
+set_routing_layers -signal M2-M8 -clock M5-M7
+set_global_routing_layer_adjustment M8 1.0
+global_route -start_incremental -allow_congestion -congestion_iterations 5
+dict for {tap count} $counts {
+  set times [dict get $groups $tap]
+  set tap_inst [$block findInst $tap]
+  set input [$tap_inst findITerm A]
+  set previous [$input getNet]
+  lappend changed_nets $previous
+  $input disconnect
+  lassign [$tap_inst getLocation] x y
+  for {set step 0} {$step < $count} {incr step} {
+    set buffer [odb::dbInst_create $block $master "clkeco_$added"]
+    set net [odb::dbNet_create $block "clkeco_net_$added"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend changed_nets $net
+    lappend new_buffers [$buffer getName]
+    set previous $net
+    incr added
+  }
+  $input connect $previous
+  puts [format "eco_clock: %s %.1f ps early, %d buffers in front" $tap [expr {$latest - [average $times]}] $count]
+}
+puts "eco_clock: $added buffers added"
+
+# Repair data slew on the extracted wires
+# top_route_7 read 40 data pins over the 320 ps limit at SS (worst 441.8 ps),
+# most of them in the router at the spine's centre, where the global route
+# keeps its overflow and the routed wires run longer than estimated. Only
+# buffers are added and cells swapped within their footprint, so that the
+# locked cells keep their places.
+set count_before [llength [$block getInsts]]
+repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
+set repaired [expr {[llength [$block getInsts]] - $count_before}]
+puts "eco_clock: $repaired buffers added by slew repair"
+if {$added == 0 && $repaired == 0} {
+  file copy -force $::env(ECO_ODB) $::env(ECO_OUT)
+  puts "eco_clock: nothing to change, routed database copied"
+  exit
+}
+
+# Legalize the new buffers only, two sites clear of their neighbours
+# In the first run on top_route_7 a new buffer that abutted a register left
+# its scan enable pin without an access point (DRT-1231), and routing that
+# net again did not help.
+if {[llength $new_buffers]} {
+  set_placement_padding -instances [get_cells $new_buffers] -left 2 -right 2
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+foreach net $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -allow_congestion
+
+# Remove the guides on M8 and route in detail on M2 to M7
+# The detailed router stops on any guide above its top layer. It keeps the
+# wires of the nets that were not changed.
+set m8 [[ord::get_db_tech] findLayer M8]
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    if {[$guide getLayer] eq $m8 || [$guide getViaLayer] eq $m8} {
+      odb::dbGuide_destroy $guide
+    }
+  }
+}
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+# Route every net in detail again along its guides
+# With the wires of the unchanged nets kept, the detailed router stopped
+# three times on top_route_7 with DRT-1231 on a scan enable pin of a net that
+# the ECO had not touched (u_router/broadcast_fields[52]), also after that
+# net had lost its wires. Each net therefore loses its wires and keeps its
+# global-route guides, so the router sees every pin free, as in the flow's
+# own detailed route.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco_clock: wires of $destroyed nets removed, guides kept"
+detailed_route -output_drc $::env(ECO_WORK)/eco_clock_drc.rpt -verbose 1 \
+  -droute_end_iter 64
+filler_placement $fillers
+global_connect
+write_db $::env(ECO_OUT)
+puts "eco_clock: wrote $::env(ECO_OUT)"
