@@ -35,7 +35,9 @@ ENGINE_CTS_INPUTS = $(ENGINE_WORK)/place.stamp $(ENGINE_CONFIG) $(ENGINE_LAYOUT_
 	$(addprefix $(ENGINE_REPO)/flow/pfe_engine/,parasitics.tcl cts_pre.tcl cts_post.tcl stage_report.tcl)
 ENGINE_ROUTE_INPUTS = $(ENGINE_WORK)/cts.stamp $(ENGINE_LAYOUT_CONFIG) \
 	$(ENGINE_REPO)/flow/pfe_engine/global_route_prepare.tcl $(ENGINE_REPO)/flow/pfe_engine/global_route_report.tcl
-ENGINE_ECO_INPUTS = $(ENGINE_WORK)/route.stamp $(ENGINE_REPO)/flow/common/eco.tcl \
+ENGINE_ECO_ROUTE_INPUTS = $(ENGINE_WORK)/route.stamp $(ENGINE_REPO)/flow/common/eco_route.tcl \
+	$(ENGINE_REPO)/constraints/pfe_engine.sdc
+ENGINE_ECO_INPUTS = $(ENGINE_WORK)/eco_route.stamp $(ENGINE_REPO)/flow/common/eco.tcl \
 	$(ENGINE_REPO)/constraints/pfe_engine.sdc
 ENGINE_FINAL_INPUTS = $(ENGINE_WORK)/eco.stamp $(ENGINE_REPO)/flow/pfe_engine/final_report.tcl
 ENGINE_VIEWS_INPUTS = $(ENGINE_WORK)/final.stamp $(ENGINE_REPO)/constraints/pfe_engine.sdc \
@@ -61,7 +63,7 @@ define engine_stage
 	test -f $(ENGINE_WORK)/$(1).stamp
 endef
 
-.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-route engine-eco engine-final engine-views \
+.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-route engine-eco-route engine-eco engine-final engine-views \
 	engine-timing engine-picture engine-abstract engine-check engine-check-demo
 
 engine-synth:
@@ -98,12 +100,26 @@ engine-route: engine-cts
 	  cp $(ENGINE_RESULTS)/5_route.odb $(ENGINE_RESULTS)/5_route_routed.odb)
 	@grep -h '^engine_report:' $(ENGINE_WORK)/logs/asap7/pfe_engine/base/5_1_grt.log
 
-# Timing ECO on the routed database by flavour swaps, which need no new routing
+# Hold buffers and slew splits on the routed database, with only their nets
+# routed again
 ENGINE_ECO_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.lib fakeram_256x128.lib)
-engine-eco: engine-route
+engine-eco-route: engine-route
+	$(call engine_stage,eco_route,$(ENGINE_ECO_ROUTE_INPUTS),\
+	  cd $(ENGINE_REPO) && for step in extract apply; do \
+	    ECO_STEP=$$step ECO_WORK=$(ENGINE_RESULTS) ECO_ODB=$(ENGINE_RESULTS)/5_route_routed.odb \
+	    ECO_OUT=$(ENGINE_RESULTS)/5_route_eco.odb ECO_SDC=$(ENGINE_REPO)/constraints/pfe_engine.sdc \
+	    ECO_LOG=$(ENGINE_WORK)/eco_route_$$step.log ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M6 ECO_CLOCK_LAYERS=M4-M6 \
+	    ECO_SLOW_LIBS="$(ENGINE_ECO_LIBS)" ECO_FAST_LIBS="$(ENGINE_ECO_LIBS)" \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(ENGINE_CORES) flow/common/eco_route.tcl \
+	    > $(ENGINE_WORK)/eco_route_$$step.log 2>&1 || { tail -20 $(ENGINE_WORK)/eco_route_$$step.log; exit 1; }; \
+	  done)
+	@grep -h '^eco_route:' $(ENGINE_WORK)/eco_route_apply.log | tail -6
+
+# Timing ECO on the routed database by flavour swaps, which need no new routing
+engine-eco: engine-eco-route
 	$(call engine_stage,eco,$(ENGINE_ECO_INPUTS),\
 	  cd $(ENGINE_REPO) && for step in choose apply; do \
-	    ECO_STEP=$$step ECO_WORK=$(ENGINE_RESULTS) ECO_ODB=$(ENGINE_RESULTS)/5_route_routed.odb \
+	    ECO_STEP=$$step ECO_WORK=$(ENGINE_RESULTS) ECO_ODB=$(ENGINE_RESULTS)/5_route_eco.odb \
 	    ECO_OUT=$(ENGINE_RESULTS)/5_route.odb ECO_SDC=$(ENGINE_REPO)/constraints/pfe_engine.sdc \
 	    ECO_SLOW_LIBS="$(ENGINE_ECO_LIBS)" ECO_FAST_LIBS="$(ENGINE_ECO_LIBS)" \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(ENGINE_CORES) flow/common/eco.tcl \

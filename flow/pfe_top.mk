@@ -49,11 +49,12 @@ TOP_INPUTS.cts = $(TOP_BUILD)/placed.odb flow/pfe_top/config.mk flow/pfe_top/lay
   $(ENGINE_LIB) $(ENGINE_FAST_LIB)
 TOP_INPUTS.route = $(TOP_BUILD)/cts.odb flow/pfe_top/global_route_prepare.tcl flow/pfe_top/global_route_report.tcl
 TOP_INPUTS.eco-clock = $(TOP_BUILD)/routed.odb flow/pfe_top/eco_clock.tcl constraints/pfe_top.sdc $(ENGINE_LIB) $(ENGINE_FAST_LIB)
-TOP_INPUTS.eco = $(TOP_BUILD)/eco_clock.odb flow/common/eco.tcl constraints/pfe_top.sdc $(ENGINE_LIB) $(ENGINE_FAST_LIB)
+TOP_INPUTS.eco-route = $(TOP_BUILD)/eco_clock.odb flow/common/eco_route.tcl constraints/pfe_top.sdc $(ENGINE_LIB) $(ENGINE_FAST_LIB)
+TOP_INPUTS.eco = $(TOP_BUILD)/eco_route.odb flow/common/eco.tcl constraints/pfe_top.sdc $(ENGINE_LIB) $(ENGINE_FAST_LIB)
 TOP_INPUTS.final = $(TOP_BUILD)/eco.odb flow/pfe_top/final_prepare.tcl flow/pfe_top/final_report.tcl $(ENGINE_GDS)
 TOP_INPUTS.routed-picture = $(TOP_BUILD)/final/6_final.odb flow/pfe_top/picture.py
 
-.PHONY: top-synth top-floorplan top-place top-ir-grid top-picture top-cts top-route top-eco-clock top-eco top-final top-routed-picture \
+.PHONY: top-synth top-floorplan top-place top-ir-grid top-picture top-cts top-route top-eco-clock top-eco-route top-eco top-final top-routed-picture \
   top-clean FORCE
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -63,6 +64,7 @@ top-picture: $(TOP_BUILD)/placed.png
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/routed.odb
 top-eco-clock: $(TOP_BUILD)/eco_clock.odb
+top-eco-route: $(TOP_BUILD)/eco_route.odb
 top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final/6_final.odb
 top-routed-picture: $(TOP_BUILD)/routed.png
@@ -70,7 +72,7 @@ top-routed-picture: $(TOP_BUILD)/routed.png
 # Rewrite a stage's stamp only when the hash of its inputs changes
 $(TOP_STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(abspath $(ENGINE_LEF) $(ENGINE_LIB)) $(TOP_DONT_USE_SYNTH) $(TOP_DONT_USE) $(if $(filter cts route eco-clock eco final,$*),$(abspath $(ENGINE_FAST_LIB)) $(FLOW_HOME))"; \
+	@{ echo "$(abspath $(ENGINE_LEF) $(ENGINE_LIB)) $(TOP_DONT_USE_SYNTH) $(TOP_DONT_USE) $(if $(filter cts route eco-clock eco-route eco final,$*),$(abspath $(ENGINE_FAST_LIB)) $(FLOW_HOME))"; \
 	  sha256sum $(TOP_INPUTS.$*) | cut -c1-64; } \
 	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "pfe_top: $* inputs changed"; fi
@@ -83,6 +85,7 @@ $(TOP_STAMPS)/picture.hash: $(TOP_INPUTS.picture)
 $(TOP_STAMPS)/cts.hash: $(TOP_INPUTS.cts)
 $(TOP_STAMPS)/route.hash: $(TOP_INPUTS.route)
 $(TOP_STAMPS)/eco-clock.hash: $(TOP_INPUTS.eco-clock)
+$(TOP_STAMPS)/eco-route.hash: $(TOP_INPUTS.eco-route)
 $(TOP_STAMPS)/eco.hash: $(TOP_INPUTS.eco)
 $(TOP_STAMPS)/final.hash: $(TOP_INPUTS.final)
 $(TOP_STAMPS)/routed-picture.hash: $(TOP_INPUTS.routed-picture)
@@ -142,12 +145,26 @@ $(TOP_BUILD)/eco_clock.odb: $(TOP_STAMPS)/eco-clock.hash
 	done
 	@grep -h '^eco_clock:' $(TOP_BUILD)/eco_clock/eco_clock_apply.log | tail -4
 
+# Hold buffers on the routed database, with only their nets routed again
+$(TOP_BUILD)/eco_route.odb: $(TOP_STAMPS)/eco-route.hash
+	@echo "pfe_top: hold buffer ECO"
+	mkdir -p $(TOP_BUILD)/eco_route
+	for step in extract apply; do \
+	  ECO_STEP=$$step ECO_WORK=$(abspath $(TOP_BUILD)/eco_route) ECO_ODB=$(abspath $(TOP_BUILD)/eco_clock.odb) \
+	  ECO_OUT=$(abspath $@) ECO_SDC=$(abspath constraints/pfe_top.sdc) ECO_LOG=$(abspath $(TOP_BUILD)/eco_route)/eco_route_$$step.log \
+	  ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M7 ECO_EMPTY_LAYER=M8 ECO_CLOCK_LAYERS=M5-M7 \
+	  ECO_SLOW_LIBS="$(abspath $(ENGINE_LIB))" ECO_FAST_LIBS="$(abspath $(ENGINE_FAST_LIB))" \
+	  openroad -exit -no_init -threads $(TOP_CORES) flow/common/eco_route.tcl > $(TOP_BUILD)/eco_route/eco_route_$$step.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/eco_route/eco_route_$$step.log; exit 1; }; \
+	done
+	@grep -h '^eco_route:' $(TOP_BUILD)/eco_route/eco_route_apply.log | tail -6
+
 # Timing ECO on the routed database by flavour swaps, which need no new routing
 $(TOP_BUILD)/eco.odb: $(TOP_STAMPS)/eco.hash
 	@echo "pfe_top: timing ECO"
 	mkdir -p $(TOP_BUILD)/eco
 	for step in choose apply; do \
-	  ECO_STEP=$$step ECO_WORK=$(abspath $(TOP_BUILD)/eco) ECO_ODB=$(abspath $(TOP_BUILD)/eco_clock.odb) \
+	  ECO_STEP=$$step ECO_WORK=$(abspath $(TOP_BUILD)/eco) ECO_ODB=$(abspath $(TOP_BUILD)/eco_route.odb) \
 	  ECO_OUT=$(abspath $(TOP_RESULTS)/5_route.odb) ECO_SDC=$(abspath constraints/pfe_top.sdc) \
 	  ECO_SLOW_LIBS="$(abspath $(ENGINE_LIB))" ECO_FAST_LIBS="$(abspath $(ENGINE_FAST_LIB))" \
 	  openroad -exit -no_init -threads $(TOP_CORES) flow/common/eco.tcl > $(TOP_BUILD)/eco/eco_$$step.log 2>&1 \

@@ -1,0 +1,263 @@
+# Buffer ECO on the routed database
+
+# Hold misses that the flavour swaps cannot mend and data pins over the slew
+# limit, both read on the extracted wires, get buffers. Only the nets of the
+# new buffers lose their wires and are routed again; the other cells stay
+# locked in place.
+set platform $::env(FLOW_HOME)/platforms/asap7
+set work $::env(ECO_WORK)
+set hold_target [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 3.0}]
+set hold_buffer BUFx2_ASAP7_75t_R
+set min_layer $::env(ECO_MIN_LAYER)
+set max_layer $::env(ECO_MAX_LAYER)
+set clock_layers $::env(ECO_CLOCK_LAYERS)
+
+# Read both corners, with the level's macro views
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {L R SL} {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${tag}_nldm_*.lib*]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  foreach lib $::env(ECO_[string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_ODB)
+set block [ord::get_db_block]
+
+# Extract the routed wires in a session of its own
+# Extraction drops the router's patches from the database, so that session
+# never writes it.
+if {$::env(ECO_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $work/eco_route.spef
+  puts "eco_route: wrote $work/eco_route.spef"
+  exit
+}
+
+# Time the flow's constraints, with scan_en free as in repair
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+set ::env(SCAN_EN_FREE) 1
+read_sdc $::env(ECO_SDC)
+read_spef -corner slow $work/eco_route.spef
+read_spef -corner fast $work/eco_route.spef
+
+proc report_state {label} {
+  set slews [sta::max_slew_violation_count]
+  puts [format "eco_route: %s setup %.1f ps (slow), hold %.1f ps (fast), %.1f ps (slow), %d pins over the slew limit" \
+    $label [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] \
+    [sta::worst_slack -min -corner slow] $slews]
+}
+report_state "routed"
+
+# Record the cells, take the fillers out and lock every placed cell
+set original [dict create]
+set fillers {}
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] 1
+  if {[[$inst getMaster] isFiller]} {
+    lappend fillers [[$inst getMaster] getName]
+  }
+}
+set fillers [lsort -unique $fillers]
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# Start an incremental global route with the flow's layers
+# A level whose flow routes globally with an empty layer above its top
+# signal layer (the top's M8, which keeps M7's tracks over the engines)
+# names it in ECO_EMPTY_LAYER, and its guides there are removed before the
+# detailed route.
+set empty_layer [expr {[info exists ::env(ECO_EMPTY_LAYER)] ? $::env(ECO_EMPTY_LAYER) : ""}]
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+if {$empty_layer ne ""} {
+  set_routing_layers -signal $min_layer-$empty_layer -clock $clock_layers
+  set_global_routing_layer_adjustment $empty_layer 1.0
+} else {
+  set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
+}
+global_route -start_incremental -allow_congestion
+
+# Put a buffer in front of each load pin that misses hold
+# The buffer stands beside the pin, so it adds its own delay and little
+# wire. A pin that misses by more than one buffer's delay gets one more in
+# the next round.
+set hold_added 0
+for {set round 0} {$round < 3} {incr round} {
+  if {[sta::worst_slack -min -corner fast] >= $hold_target} {
+    break
+  }
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 100 \
+      -endpoint_path_count 1 -slack_max $hold_target] {
+    lappend pins [get_property $path_end endpoint]
+  }
+  set pins [lsort -unique $pins]
+  set skipped 0
+  foreach pin $pins {
+    # Ports, and pins without 20 ps of setup slack for the buffer, keep theirs
+    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || $iterm eq ""} {
+      incr skipped
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup ne "" && $setup < 20.0} {
+      incr skipped
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    lassign [$iterm getAvgXY] found x y
+    set buffer "eco_hold_$hold_added"
+    insert_buffer -buffer_cell $hold_buffer -net $net -load_pins $pin \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name $buffer -net_name "${buffer}_net"
+    incr hold_added
+  }
+  report_state "hold round $round, [expr {[llength $pins] - $skipped}] buffers, $skipped pins skipped"
+}
+
+# Split each net that drives a pin over the slew limit
+# repair_design reads no extracted wires and found none of the 15 pins of
+# engine_route_2 that sign-off reads over 320 ps at FF, all on one net of 73
+# loads spread over 33 um. The loads of such a net farther from its driver
+# than its middle load move to a new buffer at their centre.
+set slew_buffer BUFx8_ASAP7_75t_L
+set slew_limit [expr {[info exists ::env(ECO_SLEW_LIMIT)] ? $::env(ECO_SLEW_LIMIT) : 320.0}]
+set slew_target [expr {$slew_limit * 0.95}]
+set slow_nets [dict create]
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $slew_target} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    continue
+  }
+  dict set slow_nets [get_full_name $net] $net
+}
+set slew_added 0
+dict for {name net} $slow_nets {
+  set dnet [sta::sta_to_db_net $net]
+  set driver [$dnet getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x0 y0
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $pin]
+  }
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+  set x [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]))}]
+  set buffer "eco_slew_$slew_added"
+  insert_buffer -buffer_cell $slew_buffer -net $net -load_pins [lmap load $far {lindex $load 3}] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $buffer -net_name "${buffer}_net"
+  puts "eco_route: $name split, [llength $far] of [llength $loads] loads behind $buffer"
+  incr slew_added
+}
+puts "eco_route: $hold_added hold buffers, $slew_added slew buffers"
+report_state "after the edits (new nets unextracted)"
+
+if {$hold_added + $slew_added == 0} {
+  file copy -force $::env(ECO_ODB) $::env(ECO_OUT)
+  puts "eco_route: nothing to change, routed database copied"
+  exit
+}
+
+# Legalize the new cells only, a site clear of their neighbours
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $original [$inst getName]]} {
+    lappend new_cells $inst
+  }
+}
+set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Take the wires off every net of a new cell and route those nets again
+set changed {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco_route: [dict size $changed] nets to route again"
+global_route -end_incremental -allow_congestion
+if {$empty_layer ne ""} {
+  set layer [[ord::get_db_tech] findLayer $empty_layer]
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      if {[$guide getLayer] eq $layer || [$guide getViaLayer] eq $layer} {
+        odb::dbGuide_destroy $guide
+      }
+    }
+  }
+  set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
+}
+
+# Route in detail, and again after each pin without an access point
+# The router can stop on a pin of a net that the ECO did not touch
+# (DRT-1231). That net loses its wires too, and the route runs again.
+set log_file $::env(ECO_LOG)
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $work/eco_route_drc.rpt -verbose 1} message]} {
+    break
+  }
+  set text $message
+  if {[file exists $log_file]} {
+    set channel [open $log_file]
+    append text "\n" [read $channel]
+    close $channel
+  }
+  set pins [lsort -unique [regexp -all -inline {Pin (\S+) does not have access point} $text]]
+  set cleared 0
+  foreach {line pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    }
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+      puts "eco_route: wires of [[$iterm getNet] getName] removed for $pin"
+      incr cleared
+    }
+  }
+  if {$attempt >= 3 || !$cleared} {
+    error "eco_route: detailed route failed: $message"
+  }
+}
+filler_placement $fillers
+global_connect
+write_db $::env(ECO_OUT)
+puts "eco_route: wrote $::env(ECO_OUT)"
