@@ -40,7 +40,7 @@ TOP_INPUTS.synth = $(sort $(wildcard rtl/top/*.sv rtl/common/*.sv)) constraints/
   flow/pfe_top/config.mk $(ENGINE_LEF) $(ENGINE_LIB) $(TOP_NETLIST)
 TOP_INPUTS.floorplan = $(TOP_BUILD)/synth.v flow/pfe_top/floorplan.py flow/pfe_top/pdn.tcl flow/pfe_top/bumps.tcl \
   flow/common/scan_swap.tcl flow/pfe_top/config.mk constraints/pfe_top.sdc $(ENGINE_LEF) $(ENGINE_LIB)
-TOP_INPUTS.place = $(TOP_BUILD)/floorplan.odb flow/pfe_top/config.mk constraints/pfe_top.sdc \
+TOP_INPUTS.place = $(TOP_BUILD)/floorplan.odb flow/pfe_top/config.mk constraints/pfe_top.sdc flow/pfe_top/scan_stitch.tcl \
   flow/common/connect_supplies.tcl
 TOP_INPUTS.ir-grid = $(TOP_BUILD)/floorplan.odb flow/pfe_top/ir_grid.tcl flow/pfe_top/ir_map.py scripts/ir_map.py
 TOP_INPUTS.picture = $(TOP_BUILD)/placed.odb flow/pfe_top/picture.py

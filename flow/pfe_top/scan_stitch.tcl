@@ -110,9 +110,43 @@ foreach iterm [$scan_en_port_net getITerms] {
     set buffer_master [[$iterm getInst] getMaster]
   }
 }
-set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+# The lockup latch drives the long wire to the next engine, so it is the
+# stronger latch, and a buffer beside the engine's pin gives the engine the
+# sharp edge that its timing view was written for. make_signoff_2's flat
+# timing read -167.2 ps into engine 2's scan_in behind a DLLx1 latch, 143 ps
+# worse than the view, because the pin saw the slow edge of the long wire.
+set latch_master [$db findMaster DLLx2_ASAP7_75t_R]
 if {$latch_master eq "NULL"} {
-  error "scan_stitch: no DLLx1_ASAP7_75t_R in the libraries"
+  error "scan_stitch: no DLLx2_ASAP7_75t_R in the libraries"
+}
+set pin_buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+if {$pin_buffer_master eq "NULL"} {
+  error "scan_stitch: no BUFx4_ASAP7_75t_R in the libraries"
+}
+
+# Drive a block's pin from a buffer just outside it, on the side of the
+# block's edge nearest the pin, with the given net on the buffer's input
+proc pin_buffer {block master name block_inst iterm in row_height} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [pin_centre $iterm] x y
+  set box [$block_inst getBBox]
+  set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+    [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+  set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+  switch $side {
+    0 { set x [expr {[$box xMin] - 4 * $dbu}] }
+    1 { set x [expr {[$box xMax] + 2 * $dbu}] }
+    2 { set y [expr {[$box yMin] - 2 * $dbu - $row_height}] }
+    3 { set y [expr {[$box yMax] + 2 * $dbu}] }
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $in
+  set out [odb::dbNet_create $block "${name}_y"]
+  [$inst findITerm Y] connect $out
+  $iterm connect $out
+  return $inst
 }
 
 # Find the engines in chain order
@@ -214,6 +248,7 @@ foreach inst $loop {
 # Stitch each chain from scan_in through the engines to scan_out
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set lockups 0
+set pin_buffers 0
 set total_length 0
 set longest 0
 set longest_at ""
@@ -271,7 +306,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set tie_net [$engine_in getNet]
     $engine_in disconnect
     drop_tie $tie_net
-    $engine_in connect $previous
+    set pin_buffer_name "scan_pin_buffer_chain${chain}_[$engine getName]"
+    pin_buffer $block $pin_buffer_master $pin_buffer_name $engine $engine_in $previous $row_height
+    incr pin_buffers
     lappend hops [list {*}$from [pin_centre $engine_in] "[$engine getName]/scan_in\[$chain\]"]
 
     set engine_out [$engine findITerm "scan_out\[$chain\]"]
@@ -347,5 +384,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $chain [llength [lindex $chain_flops $chain]] [expr {[llength $engines] / 2}] \
     [expr {double($length) / $dbu}] [expr {double($chain_longest) / $dbu}]]
 }
-puts [format "scan_stitch: %d lockup latches, %.0f um of stitch in all, longest hop %.1f um (%s)" \
-  $lockups [expr {double($total_length) / $dbu}] [expr {double($longest) / $dbu}] $longest_at]
+puts [format "scan_stitch: %d lockup latches, %d engine pin buffers, %.0f um of stitch in all, longest hop %.1f um (%s)" \
+  $lockups $pin_buffers [expr {double($total_length) / $dbu}] [expr {double($longest) / $dbu}] $longest_at]
