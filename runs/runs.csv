@@ -30,3 +30,7 @@ ir_assembled_1,assembled IR check (1.645% / 1.647% at 1.25 x),,,,,,,5013253
 gatesim_scan_trace_1,gate-level scan test traced (bench fault),,,,,,,5013253
 bist_final_netlist_1,BIST on the final netlists (gate-level logs),,,,,,,5013253
 mutant_survivor_92,mutant survivor reasoned (not a proof),,,,,,,5013253
+engine_margins_1,global route (three margin trials; two overflowed),,,,14 / 11 / 0,,,44cb7ed 4f662dd 49763b6
+eco_route_1,buffer ECO on engine_route_2 (development version),-26.9 (routed),,+3.0 (FF; after the ECO),,0,,before e75b873
+top_eco_clock_1,clock ECO on top_route_7 (full reroute),-72.4 (flow SDC),,-33.1 (FF; flow SDC),,0,,4c2e339
+top_grt_3,global route (development top; stopped in detailed route),-43.3,,-5.2 (FF),,,,e75b873

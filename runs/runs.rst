@@ -82,3 +82,11 @@ Records
   on the builds of engine_route_2 and top_route_7.
 - `release_1 <release_1.rst>`_: the release runs of both levels on the
   builds of make_signoff_2.
+- `engine_margins_1 <engine_margins_1.rst>`_: hold and slew margins of
+  10 ps and 30% overflowed the engine's global route at the bank corners.
+- `eco_route_1 <eco_route_1.rst>`_: first buffer ECO on a routed engine;
+  hold buffers worked, ``repair_design`` found no slew pin.
+- `top_eco_clock_1 <top_eco_clock_1.rst>`_: the top's clock ECO with a full
+  reroute ended clean on top_route_7; hold improved, setup got worse.
+- `top_grt_3 <top_grt_3.rst>`_: clock-gate clones cut by spread; the tree
+  and global route of a development top, stopped in detailed route.
