@@ -13,8 +13,15 @@ set max_layer $::env(ECO_MAX_LAYER)
 set clock_layers $::env(ECO_CLOCK_LAYERS)
 
 # Read both corners, with the level's macro views
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
+# The clock step reads the typical corner alone, where the clock slew limit
+# applies.
+if {$::env(ECO_STEP) eq "clock"} {
+  set corners {typical TT}
+} else {
+  set corners {slow SS fast FF}
+}
+define_corners {*}[dict keys $corners]
+foreach {corner tag} $corners {
   foreach vt {L R SL} {
     foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${tag}_nldm_*.lib*]] {
       read_liberty -corner $corner $lib
@@ -26,6 +33,7 @@ foreach {corner tag} {slow SS fast FF} {
 }
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Extract the routed wires in a session of its own
 # Extraction drops the router's patches from the database, so that session
@@ -43,6 +51,33 @@ set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 set ::env(SCAN_EN_FREE) 1
 read_sdc $::env(ECO_SDC)
+set clock_list $work/eco_route_clock_nets.txt
+if {$::env(ECO_STEP) eq "clock"} {
+  # List the clock nets that drive a register clock pin over the clock
+  # slew limit at TT, with their worst pin
+  read_spef -corner typical $work/eco_route.spef
+  set limit $::env(ECO_CLOCK_SLEW_LIMIT)
+  set found [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= 0.95 * $limit} {
+      continue
+    }
+    set name [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+    if {![dict exists $found $name] || [lindex [dict get $found $name] 1] < $slew} {
+      dict set found $name [list [get_full_name $pin] $slew]
+    }
+  }
+  set channel [open $clock_list w]
+  dict for {name entry} $found {
+    lassign $entry pin slew
+    puts $channel [list $pin $slew $name]
+    puts [format "eco_route: clock net %s reaches %.1f ps at TT (%s)" $name $slew $pin]
+  }
+  close $channel
+  puts "eco_route: [dict size $found] clock nets over [expr {0.95 * $limit}] ps at TT, listed in $clock_list"
+  exit
+}
 read_spef -corner slow $work/eco_route.spef
 read_spef -corner fast $work/eco_route.spef
 
@@ -88,6 +123,78 @@ if {$empty_layer ne ""} {
 }
 global_route -start_incremental -allow_congestion
 
+# Split each clock net of the clock step's list
+# A leaf buffer that the tree left far from its registers (in engine_route_3
+# a BUFx12 at 189.6, 17.1 um with five registers 60 um away beyond the
+# context macro) gives them a slow edge through the wire. The loads farther
+# from the driver than half the farthest one move to a new clock buffer at
+# their centre, so the long wire drives one input and the registers get a
+# short net. Set ECO_CLOCK_SLEW_LIMIT to run the clock step and this split.
+set clock_added 0
+if {[info exists ::env(ECO_CLOCK_SLEW_LIMIT)] && $::env(ECO_CLOCK_SLEW_LIMIT) ne ""} {
+  if {![file exists $clock_list]} {
+    error "eco_route: no clock net list $clock_list; run the clock step first"
+  }
+  set channel [open $clock_list]
+  set clock_nets [split [string trim [read $channel]] "\n"]
+  close $channel
+  set clock_buffer [expr {[info exists ::env(ECO_CLOCK_BUFFER)] ? $::env(ECO_CLOCK_BUFFER) : "BUFx4_ASAP7_75t_L"}]
+  foreach line $clock_nets {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line pin_name slew net_name
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+      error "eco_route: clock pin $pin_name of the list is not in the design"
+    }
+    set net [get_nets -of_objects $pin]
+    set dnet [sta::sta_to_db_net $net]
+    if {[$dnet getName] ne $net_name} {
+      error "eco_route: clock pin $pin_name is on [$dnet getName], not on $net_name as listed"
+    }
+    set driver [$dnet getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "eco_route: clock net [$dnet getName] has no driver"
+    }
+    lassign [$driver getAvgXY] found x0 y0
+    set loads {}
+    set farthest 0
+    foreach load_pin [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $load_pin] getAvgXY] found x y
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      lappend loads [list $distance $x $y $load_pin]
+      set farthest [expr {max($farthest, $distance)}]
+    }
+    set far [lmap load $loads {expr {[lindex $load 0] > $farthest / 2.0 ? $load : [continue]}}]
+    if {[llength $far] == 0 || $farthest < 10 * $dbu} {
+      puts "eco_route: clock net [$dnet getName] left as it is (its loads lie within 10 um)"
+      continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]))}]
+    set buffer "eco_clock_$clock_added"
+    set inserted [insert_buffer -buffer_cell $clock_buffer -net $net \
+      -load_pins [lmap load $far {lindex $load 3}] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $buffer -net_name "${buffer}_net"]
+    # insert_buffer makes the name unique with a number of its own
+    if {[catch {sta::sta_to_db_inst $inserted} buffer_inst] || $buffer_inst eq "NULL" || $buffer_inst eq ""} {
+      error "eco_route: the clock buffer $buffer was not inserted"
+    }
+    set buffer [$buffer_inst getName]
+    foreach iterm [$buffer_inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setSigType CLOCK
+      }
+    }
+    puts [format "eco_route: clock net %s (%.1f ps at TT) split, %d of %d loads behind %s at %.1f, %.1f um" \
+      [$dnet getName] $slew [llength $far] [llength $loads] $buffer [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr clock_added
+  }
+  report_state "after $clock_added clock splits (new nets unextracted)"
+}
+
 # Put a buffer in front of each load pin that misses hold
 # The buffer stands beside the pin, so it adds its own delay and little
 # wire. A pin that misses by more than one buffer's delay gets one more in
@@ -119,7 +226,7 @@ for {set round 0} {$round < 3} {incr round} {
     lassign [$iterm getAvgXY] found x y
     set buffer "eco_hold_$hold_added"
     insert_buffer -buffer_cell $hold_buffer -net $net -load_pins $pin \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name $buffer -net_name "${buffer}_net"
     incr hold_added
   }
@@ -171,14 +278,14 @@ dict for {name net} $slow_nets {
   set y [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]))}]
   set buffer "eco_slew_$slew_added"
   insert_buffer -buffer_cell $slew_buffer -net $net -load_pins [lmap load $far {lindex $load 3}] \
-    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $buffer -net_name "${buffer}_net"
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $buffer -net_name "${buffer}_net"
   puts "eco_route: $name split, [llength $far] of [llength $loads] loads behind $buffer"
   incr slew_added
 }
-puts "eco_route: $hold_added hold buffers, $slew_added slew buffers"
+puts "eco_route: $clock_added clock buffers, $hold_added hold buffers, $slew_added slew buffers"
 report_state "after the edits (new nets unextracted)"
 
-if {$hold_added + $slew_added == 0} {
+if {$clock_added + $hold_added + $slew_added == 0} {
   file copy -force $::env(ECO_ODB) $::env(ECO_OUT)
   puts "eco_route: nothing to change, routed database copied"
   exit
