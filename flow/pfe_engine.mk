@@ -100,22 +100,21 @@ engine-route: engine-cts
 	  cp $(ENGINE_RESULTS)/5_route.odb $(ENGINE_RESULTS)/5_route_routed.odb)
 	@grep -h '^engine_report:' $(ENGINE_WORK)/logs/asap7/pfe_engine/base/5_1_grt.log
 
-# Clock splits, hold buffers and slew splits on the routed database, with
-# only their nets routed again. The clock step lists the clock nets over the
-# specification's 60 ps of clock slew at TT.
+# Hold buffers and slew splits on the routed database, with only their nets
+# routed again. The stage's clock step (ECO_CLOCK_SLEW_LIMIT) is not used:
+# on engine_route_4 its splits met the clock slew but added 36 ps of
+# register spread and a hold miss at FF.
 ENGINE_ECO_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.lib fakeram_256x128.lib)
 engine-eco-route: engine-route
 	$(call engine_stage,eco_route,$(ENGINE_ECO_ROUTE_INPUTS),\
-	  cd $(ENGINE_REPO) && for step in extract clock apply; do \
+	  cd $(ENGINE_REPO) && for step in extract apply; do \
 	    ECO_STEP=$$step ECO_WORK=$(ENGINE_RESULTS) ECO_ODB=$(ENGINE_RESULTS)/5_route_routed.odb \
 	    ECO_OUT=$(ENGINE_RESULTS)/5_route_eco.odb ECO_SDC=$(ENGINE_REPO)/constraints/pfe_engine.sdc \
 	    ECO_LOG=$(ENGINE_WORK)/eco_route_$$step.log ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M6 ECO_CLOCK_LAYERS=M4-M6 \
-	    ECO_SLOW_LIBS="$(ENGINE_ECO_LIBS)" ECO_FAST_LIBS="$(ENGINE_ECO_LIBS)" ECO_TYPICAL_LIBS="$(ENGINE_ECO_LIBS)" \
-	    ECO_CLOCK_SLEW_LIMIT=60 \
+	    ECO_SLOW_LIBS="$(ENGINE_ECO_LIBS)" ECO_FAST_LIBS="$(ENGINE_ECO_LIBS)" \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(ENGINE_CORES) flow/common/eco_route.tcl \
 	    > $(ENGINE_WORK)/eco_route_$$step.log 2>&1 || { tail -20 $(ENGINE_WORK)/eco_route_$$step.log; exit 1; }; \
 	  done)
-	@grep -h '^eco_route:' $(ENGINE_WORK)/eco_route_clock.log | tail -1
 	@grep -h '^eco_route:' $(ENGINE_WORK)/eco_route_apply.log | tail -6
 
 # Timing ECO on the routed database by flavour swaps, which need no new routing
