@@ -45,7 +45,9 @@ read 0.786% and 0.800% in sign-off with its first grid (engine_cts_3, and
 0.80% and 1.14% with the earlier tree of engine_route_1). A denser grid read
 0.34% and 0.25%, but it cost 55.4 ps of setup in the convergence strip
 (engine_grid_2), so the engine is given 0.6%. The sum and the limit of 3% at 1.25 times are
-unchanged.
+unchanged. With straps at the bank row ends far from a logic strap, the
+engine reads 0.371% (VDD) and 0.404% (VSS) in sign-off (engine_route_3),
+within its share.
 
 The grids were sized for estimated loads. Each engine was planned at
 64.8 mW at the virus load: 24.8 mW for its seventeen macros, the SRAM
@@ -136,7 +138,10 @@ M1, M2 rails     0.018 um on every 0.54 um row
 M5 straps        0.12 um pairs every 5.4 um over the logic, and the macro
                  grids joined from the M4 pins inside 2 um halos
 M5 row ends      one 0.12 um pair at each row end beside the context
-                 macro's halo (engine_route_2)
+                 macro's halo (engine_route_2), and one at each bank
+                 row end more than 3.5 um from the nearest logic pair
+                 on its side: x = 67.390 and 167.658 um, full height
+                 (engine_route_3)
 M6 straps        0.288 um pairs, two in the free two thirds of each
                  10.752 um period, since the top third (56 tracks, 3.584 um)
                  is kept free for the top's buses
@@ -162,9 +167,14 @@ its IR script. Drops are the worst node of each rail at the virus load.
      - Cause
      - Fix
      - Before and after
-   * - Engine, clock buffers at the row ends beside the context macro
-       (``clkbuf_3_6_0_clk_regs`` and ``clkbuf_macro_34`` near 167.6, 48.3
-       and 167.7, 61.6 um)
+   * - Engine, clock buffers at the right end of the rows of the pin
+       channel between banks 9 and 8 (x = 162.1 to 168.1 um), beside
+       bank 8's halo (``clkbuf_3_6_0_clk_regs`` and ``clkbuf_macro_34``
+       near 167.6, 48.3 and 167.7, 61.6 um). Earlier issues of this
+       document placed this spot beside the context macro, which stands
+       20 um further east (x = 190.8 to 207.6 um); the straps that
+       engine_route_2 added there therefore did not reach it, and it read
+       4.75 mV (VSS) at 167.56, 48.0 um in engine_route_2.
      - The channel rows stop at the macro halos up to 4.7 um from the
        nearest M5 strap, so the buffers' current runs through the M1 and
        M2 rails. The macros themselves read 1.3 to 2.1 mV.
@@ -173,16 +183,20 @@ its IR script. Drops are the worst node of each rail at the virus load.
        taken, because it missed setup by 55.4 ps.
      - 0.786% and 0.800% (first grid, engine_cts_3), 0.34% and 0.25%
        (engine_grid_2)
-   * - Engine, repair buffers and logic at the left end of the rows at
-       x = 67.3 um, y = 62.1 um, beside a bank's halo (``_23137_`` and
-       ``place5302``)
-     - The row-end straps at the context macro cleared the first hot spot,
-       and the placement of engine_route_2 put strong cells at another row
-       end more than 4 um from a strap.
-     - Not fixed. Straps at every row end beside a halo, without
-       engine_grid_2's mid-channel straps, are the next grid to try.
-     - 0.852% and 0.840% (engine_route_2); the 64-byte window reads
-       0.574% and 0.681%
+   * - Engine, repair buffers and logic at the left end of the rows of
+       the pin channel between banks 13 and 12, x = 67.3 um, y = 62.1 um,
+       beside bank 12's halo (``_23137_`` and ``place5302``), and the
+       right end of the channel between banks 9 and 8 (the row above)
+     - The placement of engine_route_2 put strong cells at these row ends,
+       4.3 and 4.7 um from the nearest logic strap, so their current ran
+       through the M1 and M2 rails.
+     - One M5 pair at each bank row end more than 3.5 um from a logic
+       pair, at x = 67.390 and 167.658 um (engine_route_3). The other
+       channel ends lie within 3.2 um of a logic pair and read under
+       3.5 mV in engine_route_2, so they got none.
+     - 0.852% and 0.840% (engine_route_2; the 64-byte window 0.574% and
+       0.681%), 0.371% and 0.404% (engine_route_3, worst nodes in the
+       strip between the bank rows at 75.7, 64.5 um and 69.6, 63.7 um)
    * - Engine, the same place with the tree of engine_route_1
      - The macros' current reaches the M6 pins through thin M5 straps
        (0.12 um every 5.4 um).
@@ -203,10 +217,11 @@ its IR script. Drops are the worst node of each rail at the virus load.
 The worst nodes of top_route_5 are clock cells of the spine (``clktap_6`` at
 404.8, 141.2 um on VDD and ``clkdelay_2664`` at 513.5, 214.9 um on VSS). They
 lie within the top's share, and no fix was made there. The engine's grid
-with the row-end straps at the context macro is in the flow, and no grid
-has yet met the 0.6% share without costing timing. The 64-byte workload
-window (ir_window_1) read 0.786% and 0.806% on the first grid, at the same
-nodes as the virus window.
+with pairs at the row ends beside the context macro and at the two bank
+row ends far from a logic strap is in the flow; it meets the 0.6% share
+with setup met (engine_route_3), the fourth grid tried. The 64-byte
+workload window (ir_window_1) read 0.786% and 0.806% on the first grid, at
+the same nodes as the virus window.
 
 Assembled drop
 ~~~~~~~~~~~~~~

@@ -90,3 +90,12 @@ Records
   reroute ended clean on top_route_7; hold improved, setup got worse.
 - `top_grt_3 <top_grt_3.rst>`_: clock-gate clones cut by spread; the tree
   and global route of a development top, stopped in detailed route.
+- `engine_route_3 <engine_route_3.rst>`_: straps at the two bank row ends
+  far from a logic strap; static drop 0.371% / 0.404%, setup, hold and
+  data slew met; clock slew at TT missed at 33 pins.
+- `engine_route_4 <engine_route_4.rst>`_: the clock nets of that miss split
+  on the routed database; clock slew met, register spread and hold lost;
+  not used.
+- `top_route_8 <top_route_8.rst>`_: the top on engine_route_3's views with
+  the clock and buffer ECO stages; the clock ECO balanced to an outlying
+  tap and left the top's registers 100 ps behind the engines'.

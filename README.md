@@ -11,22 +11,33 @@ into one port. Each engine holds 16 `fakeram_256x64` banks and one
 
 ![Routed top, eight engines around the spine, top logic in the strips and channels](runs/top_routed.png)
 
-The design is **not signed off**. Its latest full run, make_signoff_2,
-ran in a clean checkout of commit 82f227a, in which both levels had been
-built stage by stage as the flow changed (engine engine_route_2, top
-top_route_7). Every stage's inputs matched that commit, so make kept the
-builds and went on to both sign-off runs and the own checks
-(runs/make_signoff_2.rst). The engine's run ends in SIGNOFF OPEN with
-24 checks passing, DRC and LVS among them: its static drop (0.852% against
-its 0.6% share), a hold miss of 2.4 ps on two scan inputs at FF and 15 data
-pins a few picoseconds over the slew limit at FF are open. The top's run ends in SIGNOFF OPEN with 24 checks passing (DRC, LVS,
-equivalence with the synthesized netlist and the RTL, routing, grid,
-static drop at 0.95% and 1.04% against its 1.8% share, the benches, the
-gate-level runs, coverage and mutants among them), with slack, clocks,
-electrical and levels open. Of the 21 steps of `make signoff`, 16 pass;
-the two sign-off verdicts, the hierarchy skew, flat timing and the second
-IR window fail.
-Every miss stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. The latest builds are engine_route_3
+and top_route_8, made from an empty build folder in one session with the
+flow of commits 012f9d3 to 2123516 (runs/engine_route_3.rst,
+runs/top_route_8.rst):
+
+- The engine's sign-off run (`signoff run signoff/pfe_engine.toml
+  --record`) passes every check but one: clock slew at TT, 85.6 ps against
+  60 ps at 33 register clock pins on six leaf nets that the tree left 60 um
+  from their registers beyond the context macro. Its static drop now meets
+  the 0.6% share (0.371% VDD, 0.404% VSS, from 0.852% and 0.840%), and
+  setup (+6.3 ps at SS), hold (+3.0 ps at FF) and data slew (worst
+  302.6 ps at FF) are met. A split of those clock nets on the routed
+  database mended the slew but cost 36 ps of register spread and a hold
+  miss, so the flow does not use it (runs/engine_route_4.rst).
+- The top, built on engine_route_3's views, is further from closure than
+  top_route_7: its clock ECO delayed every register tap to one outlying
+  tap, 80 to 180 ps behind the others, which left the top's registers
+  about 100 ps behind the engines' (setup -139.1 ps at SS, hold -34.9 ps
+  at FF after the ECO stages, flow figures). Its sign-off was run for
+  timing, clocks and electrical only (below); `make signoff` was not run
+  on these builds.
+
+The last full run of `make signoff` is make_signoff_2, in a clean checkout
+of commit 82f227a (engine_route_2, top_route_7): 16 of its 21 steps passed
+(runs/make_signoff_2.rst). Every miss stands in `signoff/pending` with its
+figure and cause; top rows whose figures no later run measured keep
+make_signoff_2's.
 
 RTL freeze is declared at commit 142c092, the last change to `rtl/`. After
 it, an RTL change needs a report, a review finding or a failing test as
@@ -34,33 +45,34 @@ its reason.
 
 ## Targets and results
 
-Figures come from make_signoff_2 on the builds of commit 82f227a, unless
-the Run column names another run. Times are at SS (0.63 V, 100 C) with 5%
+Figures come from the run and commit that each row names: engine rows
+mostly from engine_route_3's sign-off run, top rows mostly from
+make_signoff_2 on the builds of commit 82f227a. Times are at SS (0.63 V, 100 C) with 5%
 OCV unless a corner is given.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Engine setup slack, SS | >= 0 ps | +6.6 ps | engine_route_2 | 82f227a |
-| Engine hold slack, SS / FF | >= 0 ps | +14.8 ps / -2.4 ps on two scan inputs (open) | engine_route_2 | 82f227a |
-| Top setup slack, SS | >= 0 ps | -89.8 ps, the north strip's clock gate enables from `st_valid` and the router's `broadcast_fields` (open) | top_route_7 | 82f227a |
-| Top hold slack, SS / TT / FF | >= 0 ps | -16.2 / -34.8 / -49.8 ps, north strip into the spine (open) | top_route_7 | 82f227a |
+| Engine setup slack, SS | >= 0 ps | +6.3 ps | engine_route_3 sign-off | 012f9d3 |
+| Engine hold slack, SS / FF | >= 0 ps | +11.8 ps / +3.0 ps | engine_route_3 sign-off | 012f9d3 |
+| Top setup slack, SS | >= 0 ps | -139.1 ps, a lockup latch into engine 3's `scan_in` (open; top_route_7: -89.8 ps, the north strip's clock gate enables from `st_valid` and the router's `broadcast_fields`) | top_route_8 sign-off (slack, clocks, electrical only) | 012f9d3 and 2123516 |
+| Top hold slack, SS / TT / FF | >= 0 ps | -55.8 / -37.6 / -27.2 ps, from the engines into the south column and within the north strip (open; top_route_7: -16.2 / -34.8 / -49.8 ps) | top_route_8 sign-off (slack, clocks, electrical only) | 012f9d3 and 2123516 |
 | Flat setup / hold across the hierarchy | >= 0 ps | setup -167.2 ps SS (into engine 2's `scan_in` behind a lockup latch), -11.5 ps TT; hold -16.2 / -34.8 / -49.8 ps at SS / TT / FF (open) | make_signoff_2, `make final-timing` | 82f227a |
 | North stream ports, input delay | 500 ps | constrained; the ports' paths into the north clock gates miss setup by 89.8 ps (open) | top_route_7 | 82f227a |
 | South candidate port, output delay | 450 ps | met, worst output path +26.4 ps | top_route_7 | 82f227a |
 | Stream beat to first candidate | <= 8 cycles | 6 cycles at the engine's ports | bench_1 | 480171a |
 | Match vector update | one cycle, beat to beat | by construction (no register inside the loop); the back-to-back and workload runs check every beat's candidates against the model | bench runs of make_signoff_2 | 82f227a |
 | SLVT share of cells | <= 28% | engine 9.1%, top 0.0%, whole design 7.8% of 229,083 cells | make_signoff_2 | 82f227a |
-| Engine utilization | 53% | 53.0% placed, 54.7% routed | engine_route_2 | 82f227a |
+| Engine utilization | 53% | 53.0% placed (make_signoff_2), 54.8% routed (engine_route_3) | make_signoff_2, engine_route_3 | 82f227a, 012f9d3 |
 | Top channels | <= 12 um | 13 channels, the widest 12.000 um (the spine) | make_signoff_2 | 82f227a |
-| Clock skew within the engine | <= 80 ps | 65.3 / 47.8 / 40.2 ps at SS / TT / FF | make_signoff_2, `make final-skew-engine` | 82f227a |
+| Clock skew within the engine | <= 80 ps | 69.2 / 64.5 / 62.9 ps at SS / TT / FF | engine_route_3, `make final-skew-engine` | 012f9d3 |
 | Clock skew across the hierarchy | <= 100 ps | 189.0 / 156.6 / 140.3 ps at SS / TT / FF, from the north strip's early registers to engine 2 (open; 312.4 ps SS in make_signoff_1) | make_signoff_2, `make final-skew-top` | 82f227a |
-| Top port registers from the mean | <= 50 ps (sign-off), 40 ps (own) | 107.5 / 87.6 / 75.1 ps at SS / TT / FF (open) | top_route_7 | 82f227a |
-| Clock slew at TT | <= 60 ps | engine met; top 214 register clock pins over, worst 225.0 ps (open) | make_signoff_2 | 82f227a |
-| Static IR drop, engine, virus load | <= 0.6% | 0.852% VDD, 0.840% VSS (open); 64-byte window 0.574% / 0.681% | engine_route_2 | 82f227a |
+| Top port registers from the mean | <= 50 ps (sign-off), 40 ps (own) | 54.5 ps at SS, 26 of 2,391 over (open; top_route_7: 107.5 / 87.6 / 75.1 ps at SS / TT / FF) | top_route_8 sign-off (slack, clocks, electrical only) | 012f9d3 and 2123516 |
+| Clock slew at TT | <= 60 ps | engine 33 register clock pins over, worst 85.6 ps (open; engine_route_3); top 72 register clock pins over, worst 157.6 ps (open; top_route_8; 214 and 225.0 ps in top_route_7) | engine_route_3 sign-off, top_route_8 sign-off | 012f9d3, 2123516 |
+| Static IR drop, engine, virus load | <= 0.6% | 0.371% VDD, 0.404% VSS; 64-byte window 0.450% / 0.449% (`make final-ir-window`) | engine_route_3 sign-off | 012f9d3 |
 | Static IR drop, top, all engines at virus load | <= 1.8% | 0.95% VDD, 1.04% VSS | top_route_7 | 82f227a |
 | Static IR drop, assembled, 1.25 times the virus load | <= 3% | 1.730% VDD, 1.698% VSS | make_signoff_2, `make final-ir-assembled` | 82f227a |
 | Throughput | >= 100 Gb/s an engine, 800 Gb/s in all | 102.4 Gb/s an engine, 819.2 Gb/s at the top | make_signoff_2 bench runs | 82f227a |
-| Cells | plan 27,000 an engine, 14,000 top | engine 24,414 routed (20,042 synthesized), top 33,771 routed, 229,083 in all | engine_route_2, top_route_7 | 82f227a |
+| Cells | plan 27,000 an engine, 14,000 top | engine 24,844 routed (20,042 synthesized; engine_route_3), top 33,771 routed (top_route_7) | engine_route_3, top_route_7 | 012f9d3, 82f227a |
 | Macros as placed | 136 | 136 (17 in each of the 8 engines) | top_route_7 | 82f227a |
 | Die area | engine <= 30,425 um2, top <= 295,760 um2 | 30,423 um2 and 288,797 um2 | make_signoff_2 | 82f227a |
 | Coverage, line / branch | >= 90% | engine 99.4% / 98.6%, top 100% / 99.5%; mutants caught: engine 30 of 30, top 30 of 30 (control 19 of 20) | make_signoff_2 | 82f227a |
@@ -70,9 +82,11 @@ derate) or on their abstract power are estimates. Sign-off counts each
 macro at its Liberty clock-pin energy plus the specification's SRAM
 figure, about 75 mW an engine against the specification's 24.8 mW, so the
 IR figures err on the safe side (`doc/power_grid.rst`). The check lines of
-both sign-off runs are in `runs/signoff_pfe_engine.txt` and
-`runs/signoff_pfe_top.txt`, and their recorded figures in
-`runs/signoff.csv`. Runs are described in [runs/](runs/runs.rst); the
+the engine's sign-off run on engine_route_3 are in
+`runs/signoff_pfe_engine.txt`, those of the top's last full run
+(make_signoff_2) in `runs/signoff_pfe_top.txt` and those of its timing
+run on top_route_8 in `runs/signoff_pfe_top_route_8.txt`; the recorded
+figures are in `runs/signoff.csv`. Runs are described in [runs/](runs/runs.rst); the
 static drop maps of each rail at the virus load are
 `runs/ir_*_VDD.png` and `runs/ir_*_VSS.png` (`make ir-maps ir-maps-copy`).
 
@@ -93,40 +107,56 @@ bench left shift on an unflushed pattern (runs/gatesim_scan_trace_1.rst);
 March BIST on the final netlists, with the top's fault in one engine only
 (runs/bist_final_netlist_1.rst); scan stitched at both levels and shifted
 through every chain of both final netlists; both levels routed to GDS
-with DRC and LVS passing; the engine's register skew (65.3 ps at SS,
-engine_route_2); the top's static drop and the assembled drop at 1.25
-times; the hand-off views of both levels with their manifest (`make
+with DRC and LVS passing; the engine's static drop within its 0.6% share
+(0.371% / 0.404%), its setup, hold and data slew, and its register skew
+(engine_route_3); the top's static drop and the assembled drop at 1.25
+times (make_signoff_2); the hand-off views of both levels with their manifest (`make
 handoff`); the own checks of the final layouts, each shown failing on a
 planted fault.
 
 Open, each in `signoff/pending` with its figure and cause, except the
 top's global-route overflow, which no check of the project measures:
 
-- The engine's static drop, 0.852% and 0.840% against its 0.6% share: the
-  row-end straps beside the context macro cleared the first grid's hot
-  spot, and the worst node moved to another row end beside a bank's halo.
-  Three grids were tried (runs/engine_route_2.rst, runs/engine_grid_2.rst).
-  The 64-byte workload window reads 0.574% and 0.681%.
-- The engine's hold at FF on two scan-input endpoints (-2.4 ps), and 15
-  data pins up to 4.9 ps over the slew limit at FF.
+- The engine's clock slew at TT: 85.6 ps against 60 ps at 33 register
+  clock pins on six leaf nets of the `u_select` entry clock gates, whose
+  buffers the tree placed 60 um from their registers beyond the context
+  macro (engine_route_3). Splitting those nets on the routed database met
+  the slew but added 36 ps of register spread (104.9 ps against 80 ps) and
+  a 2.1 ps hold miss at FF, so the flow leaves it out
+  (runs/engine_route_4.rst). This is the engine's only open sign-off item.
 - The top's timing and clocks. The tree is balanced on placement
-  estimates and meets timing there, but on the extracted wires the north
-  strip arrives 62 ps before the spine (top_route_7), which leaves hold
-  misses at FF from the north strip into the spine and port registers over
-  50 ps from the mean. A clock ECO on the routed database was written and
-  tested (top_route_6), and on top_route_7 it stopped three times on a pin
-  without an access point (DRT-1231), so it is not in the flow. Setup
-  misses at SS at the north strip's clock gate enables from `st_valid` and
-  at the broadcast router's `broadcast_fields`.
-- The top's data slew (40 pins at SS, mostly in the router) and its clock
-  slew (214 register clock pins over 60 ps at TT, down from 1,325).
+  estimates and meets timing there, but on the extracted wires the taps
+  spread out: in top_route_7 the north strip arrived 62 ps before the
+  spine, in top_route_8 one tap (`clktap_129`) 80 to 180 ps after the
+  others. The clock ECO stage, now in the flow with a full detailed route
+  that ends clean, delays every tap to the latest; on top_route_7 that
+  improved hold, on top_route_8 it put the top's registers about 100 ps
+  behind the engines' (setup -139.1 ps at SS, hold -55.8 ps at SS and
+  -27.2 ps at FF in the final report, runs/top_route_8.rst). Setup also
+  misses at the north strip's clock gate enables from `st_valid` and at
+  the broadcast router's `broadcast_fields` (top_route_7).
+- The top's data slew: 14 pins at SS in top_route_8 (worst 504.2 ps), at
+  the inputs of the buffer ECO's slew splits, since the split puts its
+  buffer at the centre of a net's far loads and the long wire to it stays;
+  40 pins at SS in top_route_7, mostly in the router. Its clock slew: 72
+  register clock pins over 60 ps at TT in top_route_8 (worst 157.6 ps),
+  down from 214 in top_route_7 and 1,325 in top_route_5.
 - The top's global route keeps about 3,400 overflows, 97% of them at the
   router in the spine's centre where the eight ports' beats converge
   (runs/top_grt_2.rst); the detailed route ends with no violation.
 - The engine views read up to 143.4 ps more setup slack at the engine's
   scan inputs, and 53.4 ps more at two reset inputs, than flat timing of
   the same netlists (`make handoff-check`, runs/handoff_2.rst).
-- The hierarchy skew (189.0 ps at SS against 100 ps, from the north strip's early registers) and flat timing (setup -167.2 ps at SS into engine 2's `scan_in`, hold -49.8 ps at FF), both from the same clock offset and the lockup wires.
+- The hierarchy skew (189.0 ps at SS against 100 ps, from the north
+  strip's early registers) and flat timing (setup -167.2 ps at SS into
+  engine 2's `scan_in`, hold -49.8 ps at FF), both from the same clock
+  offset and the lockup wires (make_signoff_2). The top's stage report
+  puts the hierarchy at 224.3 ps at SS in top_route_8. Its lockup latches
+  are now `DLLx2` with a buffer beside each engine's `scan_in` pin, and the
+  sign-off timing of top_route_8 still misses setup there by 139.1 ps:
+  the latch opens on the falling edge, so half a cycle carries the latch,
+  260 um of wire and the engine's own path to its first scan flop. Flat
+  timing was not run on top_route_8.
 
 ## Release 1.0
 
