@@ -70,7 +70,9 @@ run passes on the current design is recorded in ``runs/`` and the README.
        (top_route_5), and the engine met 0.4% only with a grid that missed
        setup by 55.4 ps (engine_grid_2). The split is therefore 0.6% for
        the engine and 1.8% for the top at the virus power, 2.4% together,
-       which is 3% at 1.25 times.
+       which is 3% at 1.25 times. The fourth engine grid, with straps at
+       the bank row ends far from a logic strap, reads 0.371% and 0.404%
+       with setup met (engine_route_3).
      - The grid-only IR run of the top on the real bump sites with the
        engines' estimated power, before the engine grid is frozen. The IR
        check of both sign-off runs, each against its own share, and

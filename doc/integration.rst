@@ -23,7 +23,13 @@ described in ``runs/``.
 
    The design is not signed off. The clock, IR and open-item figures below
    come from the layouts of make_signoff_2 (engine_route_2 and
-   top_route_7). Figures of other sections name their own runs.
+   top_route_7), the builds of release 1.0. Figures of other sections name
+   their own runs. A later engine, engine_route_3, meets the engine's IR
+   share (0.371% and 0.404%), hold and data slew, and misses clock slew at
+   TT at 33 pins; the top built on it (top_route_8) misses more timing
+   than top_route_7. Neither pair has been through ``make signoff``, so
+   this guide keeps the figures of make_signoff_2 (see the README for the
+   newer ones).
 
 Instantiating pfe_top
 ---------------------

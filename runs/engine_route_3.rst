@@ -3,9 +3,11 @@ engine_route_3
 
 The engine rebuilt from synthesis in a fresh build folder with commit
 012f9d3 and 14 threads (``make engine-views``), then signed off. A second
-build of the same routed database took the buffer ECO of commit 2123516,
-which adds the clock step, with 3 threads; its figures are in the last
-section. An earlier build of this grid, on the previous machine, stopped in
+build of the same routed database took the buffer ECO with the clock step
+of commit 2123516 (engine_route_4). The buffer ECO script gained that
+step after this build; the flow leaves the step out, so the script's
+edits here are the same, but its hash changed, and make redoes the buffer
+ECO and the stages after it on this build folder. An earlier build of this grid, on the previous machine, stopped in
 detailed route when that machine was stopped; its figures up to global
 route were the same as this build's.
 
@@ -48,10 +50,16 @@ threads and ended with no violation; the buffer ECO's detailed route of its
 Sign-off
 --------
 
-``signoff run signoff/pfe_engine.toml --record`` on this build ended in
-SIGNOFF FAIL with 24 checks passing, DRC and LVS among them. Three of the
-four failing checks failed only because their rows in ``signoff/pending``
-had nothing left to cover: the items themselves passed.
+``signoff run signoff/pfe_engine.toml --record`` on this build first ended
+in SIGNOFF FAIL with 24 checks passing, DRC and LVS among them: three of
+the four failing checks failed only because their rows in
+``signoff/pending`` had nothing left to cover, while their items passed.
+With those rows taken out and a row for the clock slew added (commit
+ca76d3e), the same run on the same build ended in SIGNOFF OPEN with 27
+checks passing and clocks open (runs/signoff_pfe_engine.txt). The own
+checks on it pass: register spread 69.2 / 64.5 / 62.9 ps at SS / TT / FF
+(``make final-skew-engine``), the 64-byte workload window 0.450% and
+0.449% (``make final-ir-window``), utilization 54.83% and SLVT 9.0%.
 
 =============================  =================  =================  ==========
 Figure                         engine_route_2     engine_route_3     Limit
