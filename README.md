@@ -17,7 +17,8 @@ flow of commits 012f9d3 to 2123516 (runs/engine_route_3.rst,
 runs/top_route_8.rst):
 
 - The engine's sign-off run (`signoff run signoff/pfe_engine.toml
-  --record`) passes every check but one: clock slew at TT, 85.6 ps against
+  --record`) ends in SIGNOFF OPEN with 27 checks passing, DRC and LVS
+  among them. The one open check is clock slew at TT, 85.6 ps against
   60 ps at 33 register clock pins on six leaf nets that the tree left 60 um
   from their registers beyond the context macro. Its static drop now meets
   the 0.6% share (0.371% VDD, 0.404% VSS, from 0.852% and 0.840%), and
@@ -28,10 +29,11 @@ runs/top_route_8.rst):
 - The top, built on engine_route_3's views, is further from closure than
   top_route_7: its clock ECO delayed every register tap to one outlying
   tap, 80 to 180 ps behind the others, which left the top's registers
-  about 100 ps behind the engines' (setup -139.1 ps at SS, hold -34.9 ps
-  at FF after the ECO stages, flow figures). Its sign-off was run for
-  timing, clocks and electrical only (below); `make signoff` was not run
-  on these builds.
+  about 100 ps behind the engines'. Its sign-off run for slack, clocks
+  and electrical only reads setup -139.1 ps at SS and hold -55.8 ps at SS
+  and -27.2 ps at FF; its port registers (54.5 ps from the mean, from
+  107.5 ps) and clock slew (72 pins over, from 214) improved. The top's
+  other checks, and `make signoff`, were not run on these builds.
 
 The last full run of `make signoff` is make_signoff_2, in a clean checkout
 of commit 82f227a (engine_route_2, top_route_7): 16 of its 21 steps passed
