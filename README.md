@@ -208,7 +208,7 @@ levels (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per
 mode) with a manifest into `build/handoff`, and `make handoff-check`
 compares the top timed on the engine's views with flat timing. Other
 targets: `make bench`, `make mutants`, `make cases`, `make engine-views`,
-`make top-synth top-floorplan top-place top-cts top-route top-eco
+`make top-synth top-floorplan top-place top-cts top-route top-eco-clock top-eco-route top-eco
 top-final top-ir-grid`, and `make final-checks final-ir-window
 final-ir-assembled ir-maps` on the final layouts and their sign-off runs.
 Each stage is redone when the content of its inputs changes. Results go
