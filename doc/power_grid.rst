@@ -170,7 +170,7 @@ its IR script. Drops are the worst node of each rail at the virus load.
    * - Engine, clock buffers at the right end of the rows of the pin
        channel between banks 9 and 8 (x = 162.1 to 168.1 um), beside
        bank 8's halo (``clkbuf_3_6_0_clk_regs`` and ``clkbuf_macro_34``
-       near 167.6, 48.3 and 167.7, 61.6 um). Earlier issues of this
+       near 167.6, 48.3 and 167.7, 61.6 um). Earlier versions of this
        document placed this spot beside the context macro, which stands
        20 um further east (x = 190.8 to 207.6 um); the straps that
        engine_route_2 added there therefore did not reach it, and it read
