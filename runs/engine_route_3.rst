@@ -5,9 +5,20 @@ The engine rebuilt from synthesis in a fresh build folder with commit
 012f9d3 and 14 threads (``make engine-views``), then signed off. A second
 build of the same routed database took the buffer ECO with the clock step
 of commit 2123516 (engine_route_4). The buffer ECO script gained that
-step after this build; the flow leaves the step out, so the script's
-edits here are the same, but its hash changed, and make redoes the buffer
-ECO and the stages after it on this build folder. An earlier build of this grid, on the previous machine, stopped in
+step after this build. The flow leaves the step out, and by reading the
+script the edits it makes without the step are those of this build, but
+that was not confirmed by a rebuild; its hash changed, so make redoes the
+buffer ECO and the stages after it on this build folder. The build used
+14 threads, and a rebuild with the flow's default of 6 may differ in
+detail.
+
+Two short runs failed on the way. The sign-off IR check, pointed at the
+tree-stage database to judge the grid before routing, stopped with
+"extraction found no routed net", so the grid was first judged in the
+sign-off run below. The development top of this session (placement and
+tree on the placed engine's abstract, 1 thread) checked the new scan
+stitch: 64 lockup latches and 64 pin buffers, each buffer within 3.9 um
+of its engine pin after legalization. An earlier build of this grid, on the previous machine, stopped in
 detailed route when that machine was stopped; its figures up to global
 route were the same as this build's.
 

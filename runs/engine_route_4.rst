@@ -29,6 +29,11 @@ placed the hold buffers and the slew split as in engine_route_3:
    engine_report: final clock slow mean 300.9 ps, spread 104.9 ps (279.2 to 384.1)
    engine_report: final clock fast mean 168.8 ps, spread 78.2 ps (153.8 to 232.0)
 
+The clock step's first three apply runs stopped on errors of the new
+code (a net looked up by a name that ``insert_buffer`` had made unique, the
+same for the buffer, and a method that ``dbITerm`` lacks); each was fixed
+in the script before commit 2123516, which holds the version that ran.
+
 The detailed route of the ECO's 214 nets took about two hours with 3
 threads (297, 29 and 0 violations) and ended clean.
 

@@ -33,7 +33,10 @@ runs/top_route_8.rst):
   and electrical only reads setup -139.1 ps at SS and hold -55.8 ps at SS
   and -27.2 ps at FF; its port registers (54.5 ps from the mean, from
   107.5 ps) and clock slew (72 pins over, from 214) improved. The top's
-  other checks, and `make signoff`, were not run on these builds.
+  other checks (DRC, LVS, IR and the rest), the flat timing, the
+  hierarchy skew and `make signoff` were not run on these builds: the
+  top's full sign-off run takes about 80 minutes and did not fit before
+  this landing.
 
 The last full run of `make signoff` is make_signoff_2, in a clean checkout
 of commit 82f227a (engine_route_2, top_route_7): 16 of its 21 steps passed
@@ -89,8 +92,10 @@ the engine's sign-off run on engine_route_3 are in
 (make_signoff_2) in `runs/signoff_pfe_top.txt` and those of its timing
 run on top_route_8 in `runs/signoff_pfe_top_route_8.txt`; the recorded
 figures are in `runs/signoff.csv`. Runs are described in [runs/](runs/runs.rst); the
-static drop maps of each rail at the virus load are
-`runs/ir_*_VDD.png` and `runs/ir_*_VSS.png` (`make ir-maps ir-maps-copy`).
+static drop maps of each rail are `runs/ir_*_VDD.png` and
+`runs/ir_*_VSS.png` (`make ir-maps ir-maps-copy`): the engine's and its
+64-byte window's from engine_route_3, the top's and the assembled ones
+from make_signoff_2; each names its run in its title.
 
 ## What is closed and what is open
 
@@ -146,6 +151,9 @@ top's global-route overflow, which no check of the project measures:
 - The top's global route keeps about 3,400 overflows, 97% of them at the
   router in the spine's centre where the eight ports' beats converge
   (runs/top_grt_2.rst); the detailed route ends with no violation.
+- The top's levels check stays open while the engine's run is OPEN
+  (last run in make_signoff_2, when the engine was OPEN on ir, slack and
+  electrical; engine_route_3 is OPEN on clock slew alone).
 - The engine views read up to 143.4 ps more setup slack at the engine's
   scan inputs, and 53.4 ps more at two reset inputs, than flat timing of
   the same netlists (`make handoff-check`, runs/handoff_2.rst).
@@ -163,14 +171,16 @@ top's global-route overflow, which no check of the project measures:
 ## Release 1.0
 
 Release 1.0 is commit 82f227a with the builds of make_signoff_2
-(engine_route_2 and top_route_7); the commits after it change records,
-documents and the pending list only, and the figures above come from
-that run. It is **not signed off**. What is signed off: nothing at either
-level, since neither run ends in SIGNOFF PASS. What passes: every check
-except those listed as open above, among them DRC, LVS, equivalence,
-routing, the benches on RTL and netlists, coverage, mutants, the top's
-static drop and the assembled drop. The release runs on that build
-(runs/release_1.rst):
+(engine_route_2 and top_route_7). Commits after 110ddac change the flow
+(engine grid and margins, the ECO stages, the top's clock-gate clones and
+scan stitch), so the landed commit no longer rebuilds release 1.0, and
+the table above mixes its figures with those of engine_route_3 and
+top_route_8, each row naming its run. Release 1.0 is **not signed off**:
+neither of its runs ends in SIGNOFF PASS. What passed on it: every check
+except those that make_signoff_2 lists as open, among them DRC, LVS,
+equivalence, routing, the benches on RTL and netlists, coverage, mutants,
+the top's static drop and the assembled drop. The release runs on that
+build (runs/release_1.rst):
 
 - `signoff run signoff/pfe_engine.toml --release`: SIGNOFF FAIL, 25
   checks passing, ir, slack and electrical failing, since a release
