@@ -36,4 +36,4 @@ top_eco_clock_1,clock ECO on top_route_7 (full reroute),-72.4 (flow SDC),,-33.1 
 top_grt_3,global route (development top; stopped in detailed route),-43.3,,-5.2 (FF),,,,e75b873
 engine_route_3,signoff (SIGNOFF OPEN: clock slew at TT open),+6.3 (signoff SS),0,+3.0 (FF; signoff),0,0,3476,012f9d3
 engine_route_4,final report (clock step of the buffer ECO; not signed off),+6.4 (final report),0,-2.1 (FF; final report),0,0,3477,2123516
-top_route_8,final (flow figures; sign-off not run in full),-139.3 (buffer ECO stage; flow SDC),,-59.6 (FF; buffer ECO stage),3261,0,,012f9d3 and 2123516
+top_route_8,sign-off for slack clocks and electrical only (all open),-139.1 (signoff SS),-5891 (final report),-27.2 (FF; signoff; -55.8 at SS),3261,0,5045 (global route),012f9d3 and 2123516
