@@ -101,20 +101,30 @@ engine-route: engine-cts
 	@grep -h '^engine_report:' $(ENGINE_WORK)/logs/asap7/pfe_engine/base/5_1_grt.log
 
 # Hold buffers and slew splits on the routed database, with only their nets
-# routed again. The stage's clock step (ECO_CLOCK_SLEW_LIMIT) is not used:
-# on engine_route_4 its splits met the clock slew but added 36 ps of
-# register spread and a hold miss at FF.
+# routed again. First the clock steps: the clock nets that drive a register
+# clock pin near the clock slew limit at TT are listed, and each one's leaf
+# buffer moves to the centre of its registers (clock_apply, which writes
+# 5_route_clock.odb); the wires are then extracted again for the hold and
+# slew repair (apply). On engine_route_4 a split of those nets behind a new
+# buffer met the clock slew but added 36 ps of register spread, so the
+# stage moves the buffer instead (ECO_CLOCK_ACTION = move).
 ENGINE_ECO_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.lib fakeram_256x128.lib)
+ENGINE_ECO_ROUTE_STEPS = extract:5_route_routed clock:5_route_routed clock_apply:5_route_routed \
+	extract:5_route_clock apply:5_route_clock
 engine-eco-route: engine-route
 	$(call engine_stage,eco_route,$(ENGINE_ECO_ROUTE_INPUTS),\
-	  cd $(ENGINE_REPO) && for step in extract apply; do \
-	    ECO_STEP=$$step ECO_WORK=$(ENGINE_RESULTS) ECO_ODB=$(ENGINE_RESULTS)/5_route_routed.odb \
-	    ECO_OUT=$(ENGINE_RESULTS)/5_route_eco.odb ECO_SDC=$(ENGINE_REPO)/constraints/pfe_engine.sdc \
+	  cd $(ENGINE_REPO) && for entry in $(ENGINE_ECO_ROUTE_STEPS); do \
+	    step=$${entry%%:*}; odb=$${entry##*:}; \
+	    out=$$( [ $$step = clock_apply ] && echo 5_route_clock || echo 5_route_eco ); \
+	    ECO_STEP=$$step ECO_WORK=$(ENGINE_RESULTS) ECO_ODB=$(ENGINE_RESULTS)/$$odb.odb \
+	    ECO_OUT=$(ENGINE_RESULTS)/$$out.odb ECO_SDC=$(ENGINE_REPO)/constraints/pfe_engine.sdc \
 	    ECO_LOG=$(ENGINE_WORK)/eco_route_$$step.log ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M6 ECO_CLOCK_LAYERS=M4-M6 \
-	    ECO_SLOW_LIBS="$(ENGINE_ECO_LIBS)" ECO_FAST_LIBS="$(ENGINE_ECO_LIBS)" \
+	    ECO_CLOCK_SLEW_LIMIT=60 ECO_CLOCK_ACTION=move \
+	    ECO_SLOW_LIBS="$(ENGINE_ECO_LIBS)" ECO_FAST_LIBS="$(ENGINE_ECO_LIBS)" ECO_TYPICAL_LIBS="$(ENGINE_ECO_LIBS)" \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(ENGINE_CORES) flow/common/eco_route.tcl \
 	    > $(ENGINE_WORK)/eco_route_$$step.log 2>&1 || { tail -20 $(ENGINE_WORK)/eco_route_$$step.log; exit 1; }; \
 	  done)
+	@grep -h '^eco_route:' $(ENGINE_WORK)/eco_route_clock_apply.log | tail -8
 	@grep -h '^eco_route:' $(ENGINE_WORK)/eco_route_apply.log | tail -6
 
 # Timing ECO on the routed database by flavour swaps, which need no new routing

@@ -48,7 +48,8 @@ TOP_INPUTS.cts = $(TOP_BUILD)/placed.odb flow/pfe_top/config.mk flow/pfe_top/lay
   $(addprefix flow/pfe_top/,parasitics.tcl clock_procs.tcl cts_pre.tcl cts_post.tcl scan_order.tcl stage_report.tcl) \
   $(ENGINE_LIB) $(ENGINE_FAST_LIB)
 TOP_INPUTS.route = $(TOP_BUILD)/cts.odb flow/pfe_top/global_route_prepare.tcl flow/pfe_top/global_route_report.tcl
-TOP_INPUTS.eco-clock = $(TOP_BUILD)/routed.odb flow/pfe_top/eco_clock.tcl constraints/pfe_top.sdc $(ENGINE_LIB) $(ENGINE_FAST_LIB)
+TOP_INPUTS.eco-clock = $(TOP_BUILD)/routed.odb flow/pfe_top/eco_clock.tcl flow/pfe_top/stage_report.tcl \
+  flow/pfe_top/clock_procs.tcl constraints/pfe_top.sdc $(ENGINE_LIB) $(ENGINE_FAST_LIB)
 TOP_INPUTS.eco-route = $(TOP_BUILD)/eco_clock.odb flow/common/eco_route.tcl constraints/pfe_top.sdc $(ENGINE_LIB) $(ENGINE_FAST_LIB)
 TOP_INPUTS.eco = $(TOP_BUILD)/eco_route.odb flow/common/eco.tcl constraints/pfe_top.sdc $(ENGINE_LIB) $(ENGINE_FAST_LIB)
 TOP_INPUTS.final = $(TOP_BUILD)/eco.odb flow/pfe_top/final_prepare.tcl flow/pfe_top/final_report.tcl $(ENGINE_GDS)
@@ -145,14 +146,16 @@ $(TOP_BUILD)/eco_clock.odb: $(TOP_STAMPS)/eco-clock.hash
 	done
 	@grep -h '^eco_clock:' $(TOP_BUILD)/eco_clock/eco_clock_apply.log | tail -4
 
-# Hold buffers on the routed database, with only their nets routed again
+# Setup repair, hold buffers and slew splits on the routed database, read on
+# the extracted wires, with only the nets of new, resized or moved cells
+# routed again; hold at both corners, up to 1,000 endpoints a round
 $(TOP_BUILD)/eco_route.odb: $(TOP_STAMPS)/eco-route.hash
 	@echo "pfe_top: hold buffer ECO"
 	mkdir -p $(TOP_BUILD)/eco_route
 	for step in extract apply; do \
 	  ECO_STEP=$$step ECO_WORK=$(abspath $(TOP_BUILD)/eco_route) ECO_ODB=$(abspath $(TOP_BUILD)/eco_clock.odb) \
 	  ECO_OUT=$(abspath $@) ECO_SDC=$(abspath constraints/pfe_top.sdc) ECO_LOG=$(abspath $(TOP_BUILD)/eco_route)/eco_route_$$step.log \
-	  ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M7 ECO_EMPTY_LAYER=M8 ECO_CLOCK_LAYERS=M5-M7 \
+	  ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M7 ECO_EMPTY_LAYER=M8 ECO_CLOCK_LAYERS=M5-M7 ECO_HOLD_ENDPOINTS=1000 ECO_SETUP_MARGIN=15 \
 	  ECO_SLOW_LIBS="$(abspath $(ENGINE_LIB))" ECO_FAST_LIBS="$(abspath $(ENGINE_FAST_LIB))" \
 	  openroad -exit -no_init -threads $(TOP_CORES) flow/common/eco_route.tcl > $(TOP_BUILD)/eco_route/eco_route_$$step.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco_route/eco_route_$$step.log; exit 1; }; \

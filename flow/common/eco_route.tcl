@@ -123,21 +123,74 @@ if {$empty_layer ne ""} {
 }
 global_route -start_incremental -allow_congestion
 
-# Split each clock net of the clock step's list
+# Repair setup on the extracted wires (ECO_SETUP_MARGIN, in ps, turns it on)
+# In top_route_8 the worst setup paths inside the top ran long wires behind
+# buffers of two to three drive strengths that the placement repair had put
+# there (slews of 200 to 250 ps into BUFx2 on the router's broadcast_fields
+# and the spine's turn_copy, -68.8 ps at SS). repair_timing sizes and buffers
+# on the extracted wires; the cells that it adds, resizes or moves lose their
+# lock and their nets are routed again, the rest stay where they are.
+set setup_changed {}
+set setup_added 0
+if {$::env(ECO_STEP) eq "apply" && [info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+  set before [dict create]
+  set changed_names [dict create]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  repair_timing -setup -setup_margin [expr {$::env(ECO_SETUP_MARGIN) / 1000.0}] -skip_gate_cloning \
+    -skip_buffer_removal -skip_last_gasp -max_buffer_percent 5
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend setup_changed $inst
+      dict set changed_names $name 1
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] \
+        && ![dict exists $changed_names [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set setup_added [expr {[llength [$block getInsts]] - [dict size $before]}]
+  puts "eco_route: setup repair resized or moved [llength $setup_changed] cells and added $setup_added"
+  report_state "after setup repair (new nets unextracted)"
+}
+
+# Mend each clock net of the clock step's list (step clock_apply)
 # A leaf buffer that the tree left far from its registers (in engine_route_3
-# a BUFx12 at 189.6, 17.1 um with five registers 60 um away beyond the
-# context macro) gives them a slow edge through the wire. The loads farther
-# from the driver than half the farthest one move to a new clock buffer at
-# their centre, so the long wire drives one input and the registers get a
-# short net. Set ECO_CLOCK_SLEW_LIMIT to run the clock step and this split.
+# a BUFx12 at 189.6, 17.1 um with five or six registers 50 to 60 um away
+# beyond the context macro, and only the tree's dummy load beside it) gives
+# them a slow edge through the wire. ECO_CLOCK_ACTION chooses the mend:
+#  move   the leaf buffer and its dummy loads go to the centre of its
+#         registers, so the long wire moves in front of the buffer, where
+#         its parent's stronger net drives it, and the tree keeps its depth;
+#  split  the loads farther from the driver than half the farthest one move
+#         to a new clock buffer at their centre (adds a stage: engine_route_4).
+# The step routes only the nets that it touched, and writes its own
+# database, which the apply step reads after a new extraction.
 set clock_added 0
-if {[info exists ::env(ECO_CLOCK_SLEW_LIMIT)] && $::env(ECO_CLOCK_SLEW_LIMIT) ne ""} {
+set clock_moved {}
+if {$::env(ECO_STEP) eq "clock_apply"} {
   if {![file exists $clock_list]} {
     error "eco_route: no clock net list $clock_list; run the clock step first"
   }
   set channel [open $clock_list]
   set clock_nets [split [string trim [read $channel]] "\n"]
   close $channel
+  set action [expr {[info exists ::env(ECO_CLOCK_ACTION)] ? $::env(ECO_CLOCK_ACTION) : "move"}]
+  if {$action ni {move split}} {
+    error "eco_route: ECO_CLOCK_ACTION is $action, not move or split"
+  }
   set clock_buffer [expr {[info exists ::env(ECO_CLOCK_BUFFER)] ? $::env(ECO_CLOCK_BUFFER) : "BUFx4_ASAP7_75t_L"}]
   foreach line $clock_nets {
     if {$line eq ""} {
@@ -158,19 +211,51 @@ if {[info exists ::env(ECO_CLOCK_SLEW_LIMIT)] && $::env(ECO_CLOCK_SLEW_LIMIT) ne
       error "eco_route: clock net [$dnet getName] has no driver"
     }
     lassign [$driver getAvgXY] found x0 y0
+    # Registers, and the tree's dummy loads (cells whose outputs drive nothing)
     set loads {}
+    set dummies {}
     set farthest 0
     foreach load_pin [get_pins -of_objects $net -filter "direction == input"] {
-      lassign [[sta::sta_to_db_pin $load_pin] getAvgXY] found x y
+      set iterm [sta::sta_to_db_pin $load_pin]
+      set load_inst [$iterm getInst]
+      set driven 0
+      foreach out [$load_inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          set driven 1
+        }
+      }
+      if {!$driven} {
+        lappend dummies $load_inst
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
       set distance [expr {abs($x - $x0) + abs($y - $y0)}]
       lappend loads [list $distance $x $y $load_pin]
       set farthest [expr {max($farthest, $distance)}]
     }
-    set far [lmap load $loads {expr {[lindex $load 0] > $farthest / 2.0 ? $load : [continue]}}]
-    if {[llength $far] == 0 || $farthest < 10 * $dbu} {
+    if {[llength $loads] == 0 || $farthest < 10 * $dbu} {
       puts "eco_route: clock net [$dnet getName] left as it is (its loads lie within 10 um)"
       continue
     }
+    if {$action eq "move"} {
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] && ![string match INV* [[$inst getMaster] getName]]} {
+        error "eco_route: clock net [$dnet getName] is driven by [$inst getName], not a tree buffer"
+      }
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / double([llength $loads]))}]
+      foreach cell [concat [list $inst] $dummies] {
+        set master [$cell getMaster]
+        $cell setPlacementStatus PLACED
+        $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        lappend clock_moved $cell
+      }
+      puts [format "eco_route: clock net %s (%.1f ps at TT): %s and %d dummy loads moved from %.1f, %.1f to %.1f, %.1f um, the centre of %d registers" \
+        [$dnet getName] $slew [$inst getName] [llength $dummies] [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $loads]]
+      continue
+    }
+    set far [lmap load $loads {expr {[lindex $load 0] > $farthest / 2.0 ? $load : [continue]}}]
     set x [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]))}]
     set buffer "eco_clock_$clock_added"
@@ -192,22 +277,30 @@ if {[info exists ::env(ECO_CLOCK_SLEW_LIMIT)] && $::env(ECO_CLOCK_SLEW_LIMIT) ne
       [$dnet getName] $slew [llength $far] [llength $loads] $buffer [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     incr clock_added
   }
-  report_state "after $clock_added clock splits (new nets unextracted)"
+  puts "eco_route: [llength $clock_moved] clock cells moved, $clock_added clock buffers added"
 }
 
 # Put a buffer in front of each load pin that misses hold
 # The buffer stands beside the pin, so it adds its own delay and little
 # wire. A pin that misses by more than one buffer's delay gets one more in
 # the next round.
+# ECO_HOLD_ENDPOINTS (100) and ECO_HOLD_ROUNDS (3) bound the work: the
+# top misses hold at thousands of endpoints, the engine at about a hundred.
 set hold_added 0
-for {set round 0} {$round < 3} {incr round} {
-  if {[sta::worst_slack -min -corner fast] >= $hold_target} {
+set hold_endpoints [expr {[info exists ::env(ECO_HOLD_ENDPOINTS)] ? $::env(ECO_HOLD_ENDPOINTS) : 100}]
+set hold_rounds [expr {[info exists ::env(ECO_HOLD_ROUNDS)] ? $::env(ECO_HOLD_ROUNDS) : 3}]
+for {set round 0} {$::env(ECO_STEP) eq "apply" && $round < $hold_rounds} {incr round} {
+  # Both corners: the top's worst hold in top_route_8 was at SS (-55.8 ps),
+  # where the fast corner's list did not reach.
+  if {[sta::worst_slack -min -corner fast] >= $hold_target && [sta::worst_slack -min -corner slow] >= $hold_target} {
     break
   }
   set pins {}
-  foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 100 \
-      -endpoint_path_count 1 -slack_max $hold_target] {
-    lappend pins [get_property $path_end endpoint]
+  foreach corner {fast slow} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count $hold_endpoints \
+        -endpoint_path_count 1 -slack_max $hold_target] {
+      lappend pins [get_property $path_end endpoint]
+    }
   }
   set pins [lsort -unique $pins]
   set skipped 0
@@ -237,12 +330,16 @@ for {set round 0} {$round < 3} {incr round} {
 # repair_design reads no extracted wires and found none of the 15 pins of
 # engine_route_2 that sign-off reads over 320 ps at FF, all on one net of 73
 # loads spread over 33 um. The loads of such a net farther from its driver
-# than its middle load move to a new buffer at their centre.
+# than its middle load move to a new buffer at their centre. Where that
+# centre lies more than ECO_SLEW_MIDWAY um (50) from the driver, the buffer
+# stands halfway along instead: at the centre, the long wire stayed in front
+# of it and its own input became the slow pin (top_route_8, 504.2 ps at SS).
 set slew_buffer BUFx8_ASAP7_75t_L
 set slew_limit [expr {[info exists ::env(ECO_SLEW_LIMIT)] ? $::env(ECO_SLEW_LIMIT) : 320.0}]
 set slew_target [expr {$slew_limit * 0.95}]
+set slew_midway [expr {[info exists ::env(ECO_SLEW_MIDWAY)] ? $::env(ECO_SLEW_MIDWAY) : 50.0}]
 set slow_nets [dict create]
-foreach pin [get_pins -hierarchical *] {
+foreach pin [expr {$::env(ECO_STEP) eq "apply" ? [get_pins -hierarchical *] : {}}] {
   if {[get_property $pin direction] ne "input"} {
     continue
   }
@@ -276,16 +373,22 @@ dict for {name net} $slow_nets {
   set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
   set x [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]))}]
   set y [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]))}]
+  set where "at their centre"
+  if {abs($x - $x0) + abs($y - $y0) > $slew_midway * $dbu} {
+    set x [expr {round(($x + $x0) / 2.0)}]
+    set y [expr {round(($y + $y0) / 2.0)}]
+    set where "halfway to their centre"
+  }
   set buffer "eco_slew_$slew_added"
   insert_buffer -buffer_cell $slew_buffer -net $net -load_pins [lmap load $far {lindex $load 3}] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $buffer -net_name "${buffer}_net"
-  puts "eco_route: $name split, [llength $far] of [llength $loads] loads behind $buffer"
+  puts "eco_route: $name split, [llength $far] of [llength $loads] loads behind $buffer $where"
   incr slew_added
 }
 puts "eco_route: $clock_added clock buffers, $hold_added hold buffers, $slew_added slew buffers"
 report_state "after the edits (new nets unextracted)"
 
-if {$clock_added + $hold_added + $slew_added == 0} {
+if {$clock_added + [llength $clock_moved] + [llength $setup_changed] + $setup_added + $hold_added + $slew_added == 0} {
   file copy -force $::env(ECO_ODB) $::env(ECO_OUT)
   puts "eco_route: nothing to change, routed database copied"
   exit
@@ -298,15 +401,16 @@ foreach inst [$block getInsts] {
     lappend new_cells $inst
   }
 }
-set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 1 -right 1
+set_placement_padding -instances [get_cells [lmap inst [concat $new_cells $clock_moved $setup_changed] {$inst getName}]] -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Take the wires off every net of a new cell and route those nets again
+# Take the wires off every net of a new or moved cell and route those nets
+# again
 set changed {}
-foreach inst $new_cells {
+foreach inst [concat $new_cells $clock_moved $setup_changed] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {

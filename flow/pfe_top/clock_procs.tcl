@@ -4,6 +4,7 @@ set ::trunk_master BUFx12_ASAP7_75t_L
 set ::delay_master BUFx4_ASAP7_75t_L
 set ::repeater_pitch 80
 set ::leaf_size 20
+set ::leaf_span 40
 set ::branch_limit 8
 if {![info exists ::clock_index]} {
   set ::clock_index 0
@@ -86,22 +87,30 @@ proc over_block {x y} {
 # Drive sinks from a net through buffers clustered by position
 # The sinks are cut along the longer side of their spread into at most eight
 # clusters, each behind a buffer at its centre, until a cluster has at most
-# twenty sinks. A cluster far from the driver at (x, y) is reached by a
-# repeated line, and the nearer clusters get as many buffers in front of
-# them, so that every cluster sees the same number of stages.
+# twenty sinks spread over at most leaf_span um (width plus height). A
+# cluster far from the driver at (x, y) is reached by a repeated line, and
+# the nearer clusters get as many buffers in front of them, so that every
+# cluster sees the same number of stages. In top_route_8 a leaf of 20 spine
+# registers spread over 181 um behind one BUFx8 gave 157.6 ps of clock slew
+# at TT, and leaves of 12 to 19 registers spread over 100 to 150 um gave 88
+# to 112 ps.
 proc fan_out {net sinks prefix x y} {
-  if {[llength $sinks] <= $::leaf_size} {
+  set points [lmap sink $sinks {list $sink {*}[centre [$sink getBBox]]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set spread [expr {($dx + $dy) / double([microns 1])}]
+  if {[llength $sinks] <= 1 || ([llength $sinks] <= $::leaf_size && $spread <= $::leaf_span)} {
     foreach sink $sinks {
       $sink connect $net
     }
     return
   }
-  set points [lmap sink $sinks {list $sink {*}[centre [$sink getBBox]]}]
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set wide [expr {$dx >= $dy}]
   set points [lsort -integer -index [expr {$wide ? 1 : 2}] $points]
-  set count [expr {min($::branch_limit, int(ceil([llength $sinks] / double($::leaf_size))))}]
+  set count [expr {min($::branch_limit, max(int(ceil([llength $sinks] / double($::leaf_size))), \
+    int(ceil($spread / $::leaf_span))))}]
   set size [expr {int(ceil([llength $sinks] / double($count)))}]
   set clusters {}
   set deepest 0

@@ -32,6 +32,10 @@ read_sdc $::env(ECO_SDC)
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
 source /opt/signoff/sdc.tcl
+set ::env(ENGINE_LIB) [lindex $::env(ECO_SLOW_LIBS) 0]
+set ::env(ENGINE_FAST_LIB) [lindex $::env(ECO_FAST_LIBS) 0]
+source flow/pfe_top/stage_report.tcl
+source flow/pfe_top/clock_procs.tcl
 
 proc average {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
@@ -81,25 +85,63 @@ proc tap_groups {} {
 # estimated and the north strip's taps 20 to 35 ps earlier, which left
 # hold misses of up to 50 ps at FF from the north strip into the spine.
 set groups [tap_groups]
-set latest -1e9
 dict for {tap times} $groups {
-  set latest [expr {max($latest, [average $times])}]
   puts [format "eco_clock: %s %d registers at %.1f ps" $tap [llength $times] [average $times]]
 }
 
-# Delay each early tap with buffers at its input
+# Aim every tap at the engines' registers
+# An engine's registers sit between the clock tree paths of its view behind
+# its clock pin, whose arrival on the extracted wires the top reads. Their
+# middle, blended over the corners as the taps are, is the target. In
+# top_route_8 the stage delayed every tap to the latest one (clktap_129,
+# 80 to 180 ps behind the others behind six of the tree's delay buffers),
+# which put the top's registers about 100 ps behind the engines' and cost
+# setup into the engines and hold out of them.
+lassign [::clock_arrival::measure clk] name pins means
+set scale [expr {[dict get $means slow] / [dict get $means fast]}]
+set paths [engine_tree_paths]
+set engine_times {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set arrival [clock_pin_arrival [$inst getName]/clk]
+  if {![dict exists $arrival slow] || ![dict exists $arrival fast]} {
+    error "eco_clock: no clock arrival at [$inst getName]/clk"
+  }
+  set slow [expr {[dict get $arrival slow] + ([dict get $paths slow min] + [dict get $paths slow max]) / 2.0}]
+  set fast [expr {[dict get $arrival fast] + ([dict get $paths fast min] + [dict get $paths fast max]) / 2.0}]
+  set time [expr {($slow + ($fast - [dict get $means fast] * 1e12) * $scale + [dict get $means slow] * 1e12) / 2}]
+  lappend engine_times $time
+  puts [format "eco_clock: %s clock pin %.1f ps (slow), %.1f ps (fast), registers at %.1f ps" \
+    [$inst getName] [dict get $arrival slow] [dict get $arrival fast] $time]
+}
+if {![llength $engine_times]} {
+  error "eco_clock: no engine found"
+}
+set target [average $engine_times]
+puts [format "eco_clock: target %.1f ps, the mean of the engines' registers (tree path %.1f to %.1f ps slow)" \
+  $target [dict get $paths slow min] [dict get $paths slow max]]
+
+# Delay each early tap with buffers at its input, and take the tree's delay
+# buffers out in front of a late one
 # A BUFx4 stage took 24 ps at the slow corner in the tree's balancing. A tap
-# gets a buffer only when it is three quarters of a stage early.
+# gets a buffer only when it is three quarters of a stage early, and loses
+# one when it is half a stage late.
 set stage_delay 24.0
 set counts [dict create]
+set cuts [dict create]
 dict for {tap times} $groups {
-  set count [expr {min(6, int(floor(($latest - [average $times]) / $stage_delay + 0.25)))}]
+  set deficit [expr {$target - [average $times]}]
+  set count [expr {min(6, int(floor($deficit / $stage_delay + 0.25)))}]
   if {$count >= 1} {
     dict set counts $tap $count
+  } elseif {$deficit < -$stage_delay / 2} {
+    dict set cuts $tap [expr {int(round(-$deficit / $stage_delay))}]
   }
 }
-if {![dict size $counts]} {
-  puts "eco_clock: every tap within three quarters of a stage"
+if {![dict size $counts] && ![dict size $cuts]} {
+  puts "eco_clock: every tap within three quarters of a stage of the target"
 }
 set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set changed_nets {}
@@ -121,6 +163,22 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+
+# Take delay buffers out in front of the late taps
+# This comes before the incremental global route, which then routes the
+# shortened nets from the start.
+set removed 0
+dict for {tap count} $cuts {
+  set input [[$block findInst $tap] findITerm A]
+  set taken 0
+  while {$taken < $count && [shorten_chain [list $input]]} {
+    incr taken
+  }
+  lappend changed_nets [$input getNet]
+  incr removed $taken
+  puts [format "eco_clock: %s %.1f ps late, %d of %d delay buffers taken out in front" $tap \
+    [expr {[average [dict get $groups $tap]] - $target}] $taken $count]
 }
 
 # Route every net globally as the flow does, then mark the changes
@@ -152,9 +210,9 @@ dict for {tap count} $counts {
     incr added
   }
   $input connect $previous
-  puts [format "eco_clock: %s %.1f ps early, %d buffers in front" $tap [expr {$latest - [average $times]}] $count]
+  puts [format "eco_clock: %s %.1f ps early, %d buffers in front" $tap [expr {$target - [average $times]}] $count]
 }
-puts "eco_clock: $added buffers added"
+puts "eco_clock: $added buffers added, $removed taken out"
 
 # Repair data slew on the extracted wires
 # top_route_7 read 40 data pins over the 320 ps limit at SS (worst 441.8 ps),
@@ -166,7 +224,7 @@ set count_before [llength [$block getInsts]]
 repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
 set repaired [expr {[llength [$block getInsts]] - $count_before}]
 puts "eco_clock: $repaired buffers added by slew repair"
-if {$added == 0 && $repaired == 0} {
+if {$added == 0 && $removed == 0 && $repaired == 0} {
   file copy -force $::env(ECO_ODB) $::env(ECO_OUT)
   puts "eco_clock: nothing to change, routed database copied"
   exit

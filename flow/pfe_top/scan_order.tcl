@@ -17,14 +17,15 @@ proc inst_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Find each chain's start net and its lockup into the engines
+# Find each chain's start net and its lockup into the first engine
+# The placement stitch puts that latch beside engine 0's scan_in pin.
 set starts {}
 set lockups {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set start [$block findNet "scan_chain_${chain}_in"]
-  set lockup [$block findInst "scan_lockup_chain${chain}_after_top"]
+  set lockup [$block findInst "scan_lockup_chain${chain}_before_u_engine_0"]
   if {$start eq "NULL" || $lockup eq "NULL"} {
-    error "scan_order: chain $chain has no start net or no lockup after the top"
+    error "scan_order: chain $chain has no start net or no lockup into engine 0"
   }
   lappend starts $start
   lappend lockups $lockup
@@ -42,7 +43,10 @@ foreach inst [$block getInsts] {
 }
 
 # Order the leaves along the loop
-set split_y [lindex [inst_centre [lindex $lockups 0]] 1]
+# The loop turns at the die's middle row and starts at the west edge, where
+# the scan ports are.
+set die [$block getDieArea]
+set split_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set column_width [expr {10 * $dbu}]
 set north {}
 set south {}
@@ -64,7 +68,8 @@ set south [lsort -integer -index 0 -decreasing [lsort -integer -index 1 $south]]
 # Walk each leaf's flops from the nearest one on
 set leaf_order {}
 set order {}
-lassign [inst_centre [lindex $lockups 0]] here_x here_y
+set here_x [$die xMin]
+set here_y $split_y
 foreach item [concat $north $south] {
   set left [dict get $leaves [lindex $item 2]]
   set walk {}

@@ -110,23 +110,21 @@ foreach iterm [$scan_en_port_net getITerms] {
     set buffer_master [[$iterm getInst] getMaster]
   }
 }
-# The lockup latch drives the long wire to the next engine, so it is the
-# stronger latch, and a buffer beside the engine's pin gives the engine the
-# sharp edge that its timing view was written for. make_signoff_2's flat
-# timing read -167.2 ps into engine 2's scan_in behind a DLLx1 latch, 143 ps
-# worse than the view, because the pin saw the slow edge of the long wire.
+# The lockup latch stands beside the engine's scan_in pin and drives it, so
+# that the engine sees the sharp edge that its timing view was written for,
+# and the long wire from the launching side lies on the full cycle in front
+# of the latch rather than on the half cycle behind it. With the latch at
+# the launching engine (top_route_8), half a cycle carried the latch, about
+# 260 um of wire and the engine's own path to its first scan flop: setup
+# -139.1 ps at SS into engine 3's scan_in.
 set latch_master [$db findMaster DLLx2_ASAP7_75t_R]
 if {$latch_master eq "NULL"} {
   error "scan_stitch: no DLLx2_ASAP7_75t_R in the libraries"
 }
-set pin_buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
-if {$pin_buffer_master eq "NULL"} {
-  error "scan_stitch: no BUFx4_ASAP7_75t_R in the libraries"
-}
 
-# Drive a block's pin from a buffer just outside it, on the side of the
-# block's edge nearest the pin, with the given net on the buffer's input
-proc pin_buffer {block master name block_inst iterm in row_height} {
+# A spot just outside a block, on the side of the block's edge nearest the
+# pin
+proc pin_spot {block block_inst iterm row_height} {
   set dbu [$block getDbUnitsPerMicron]
   lassign [pin_centre $iterm] x y
   set box [$block_inst getBBox]
@@ -139,14 +137,7 @@ proc pin_buffer {block master name block_inst iterm in row_height} {
     2 { set y [expr {[$box yMin] - 2 * $dbu - $row_height}] }
     3 { set y [expr {[$box yMax] + 2 * $dbu}] }
   }
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $in
-  set out [odb::dbNet_create $block "${name}_y"]
-  [$inst findITerm Y] connect $out
-  $iterm connect $out
-  return $inst
+  return [list $x $y]
 }
 
 # Find the engines in chain order
@@ -248,7 +239,6 @@ foreach inst $loop {
 # Stitch each chain from scan_in through the engines to scan_out
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set lockups 0
-set pin_buffers 0
 set total_length 0
 set longest 0
 set longest_at ""
@@ -284,32 +274,30 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # Pass through the engines with a lockup latch in front of each
-  # The latch holds the launched bit for half a cycle on the launching side's
-  # clock, so hold into the next clock branch does not rest on skew. The
-  # first one takes the clock net of the top's last flop, the others the net
-  # on the clock pin of the engine that launches.
-  set last [lindex $chain_flops $chain end]
-  set clock [[$last findITerm CLK] getNet]
-  set launcher top
-  set box [$last getBBox]
-  set spot [list [$box xMin] [$box yMin]]
+  # The latch, transparent while the clock is low, stands beside the
+  # engine's scan_in pin on the engine's own clock net. It passes the bit
+  # launched on a rising edge during the low phase that follows and holds it
+  # over the next rising edge, so the engine's first scan flop sees it half
+  # a cycle after the latch opens, and hold into the engine does not rest on
+  # the skew between the launching and the capturing side; hold into the
+  # latch, at its closing edge, rests on the wire from the launching side.
   foreach {index engine} $engines {
-    set name "scan_lockup_chain${chain}_after_$launcher"
-    set latch_input $previous
-    set previous [lockup_latch $block $latch_master $name $clock $previous {*}$spot]
-    set latch [$block findInst $name]
-    lappend hops [list {*}$from [pin_centre [$latch findITerm D]] $name]
-    set from [list [pin_centre [$latch findITerm Q]] $name]
-    incr lockups
-
     set engine_in [$engine findITerm "scan_in\[$chain\]"]
+    set clock [[$engine findITerm clk] getNet]
+    if {$clock eq "NULL"} {
+      error "scan_stitch: [$engine getName] has no clock net"
+    }
+    set name "scan_lockup_chain${chain}_before_[$engine getName]"
     set tie_net [$engine_in getNet]
     $engine_in disconnect
     drop_tie $tie_net
-    set pin_buffer_name "scan_pin_buffer_chain${chain}_[$engine getName]"
-    pin_buffer $block $pin_buffer_master $pin_buffer_name $engine $engine_in $previous $row_height
-    incr pin_buffers
-    lappend hops [list {*}$from [pin_centre $engine_in] "[$engine getName]/scan_in\[$chain\]"]
+    set latch_out [lockup_latch $block $latch_master $name $clock $previous \
+      {*}[pin_spot $block $engine $engine_in $row_height]]
+    set latch [$block findInst $name]
+    lappend hops [list {*}$from [pin_centre [$latch findITerm D]] $name]
+    $engine_in connect $latch_out
+    lappend hops [list [pin_centre [$latch findITerm Q]] $name [pin_centre $engine_in] "[$engine getName]/scan_in\[$chain\]"]
+    incr lockups
 
     set engine_out [$engine findITerm "scan_out\[$chain\]"]
     if {[$engine_out getNet] eq "NULL"} {
@@ -318,18 +306,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set previous [$engine_out getNet]
     set from [list [pin_centre $engine_out] "[$engine getName]/scan_out\[$chain\]"]
-
-    # Place the next latch in the spine next to this engine's scan output
-    lassign [pin_centre $engine_out] x y
-    set box [$engine getBBox]
-    if {$y - [$box yMin] < [$box yMax] - $y} {
-      set y [expr {[$box yMin] - 2 * $dbu - $row_height}]
-    } else {
-      set y [expr {[$box yMax] + 2 * $dbu}]
-    }
-    set spot [list $x $y]
-    set clock [[$engine findITerm clk] getNet]
-    set launcher "engine$index"
   }
 
   # Drive the output port from the last engine and drop its tie cell
@@ -384,5 +360,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $chain [llength [lindex $chain_flops $chain]] [expr {[llength $engines] / 2}] \
     [expr {double($length) / $dbu}] [expr {double($chain_longest) / $dbu}]]
 }
-puts [format "scan_stitch: %d lockup latches, %d engine pin buffers, %.0f um of stitch in all, longest hop %.1f um (%s)" \
-  $lockups $pin_buffers [expr {double($total_length) / $dbu}] [expr {double($longest) / $dbu}] $longest_at]
+puts [format "scan_stitch: %d lockup latches beside the engines' scan_in pins, %.0f um of stitch in all, longest hop %.1f um (%s)" \
+  $lockups [expr {double($total_length) / $dbu}] [expr {double($longest) / $dbu}] $longest_at]
