@@ -394,14 +394,18 @@ if {$clock_added + [llength $clock_moved] + [llength $setup_changed] + $setup_ad
   exit
 }
 
-# Legalize the new cells only, a site clear of their neighbours
+# Legalize the new cells only, two sites clear of their neighbours
 set new_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $original [$inst getName]]} {
     lappend new_cells $inst
   }
 }
-set_placement_padding -instances [get_cells [lmap inst [concat $new_cells $clock_moved $setup_changed] {$inst getName}]] -left 1 -right 1
+# Two sites: with one, the ECO of engine_route_5 (193 hold buffers and 12
+# moved clock cells) left two register pins beside new cells without an
+# access point (DRT-1231), one of them on a new net that could not be
+# cleared.
+set_placement_padding -instances [get_cells [lmap inst [concat $new_cells $clock_moved $setup_changed] {$inst getName}]] -left 2 -right 2
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
