@@ -107,7 +107,9 @@ engine-route: engine-cts
 # 5_route_clock.odb); the wires are then extracted again for the hold and
 # slew repair (apply). On engine_route_4 a split of those nets behind a new
 # buffer met the clock slew but added 36 ps of register spread, so the
-# stage moves the buffer instead (ECO_CLOCK_ACTION = move).
+# stage moves the buffer instead (ECO_CLOCK_ACTION = move). The apply step
+# routes every net along the kept guides (ECO_ROUTE_ALL): on engine_route_5
+# its route of only the changed nets stopped on DRT-1231 three times.
 ENGINE_ECO_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.lib fakeram_256x128.lib)
 ENGINE_ECO_ROUTE_STEPS = extract:5_route_routed clock:5_route_routed clock_apply:5_route_routed \
 	extract:5_route_clock apply:5_route_clock
@@ -116,10 +118,11 @@ engine-eco-route: engine-route
 	  cd $(ENGINE_REPO) && for entry in $(ENGINE_ECO_ROUTE_STEPS); do \
 	    step=$${entry%%:*}; odb=$${entry##*:}; \
 	    out=$$( [ $$step = clock_apply ] && echo 5_route_clock || echo 5_route_eco ); \
+	    all=$$( [ $$step = apply ] && echo 1 || echo 0 ); \
 	    ECO_STEP=$$step ECO_WORK=$(ENGINE_RESULTS) ECO_ODB=$(ENGINE_RESULTS)/$$odb.odb \
 	    ECO_OUT=$(ENGINE_RESULTS)/$$out.odb ECO_SDC=$(ENGINE_REPO)/constraints/pfe_engine.sdc \
 	    ECO_LOG=$(ENGINE_WORK)/eco_route_$$step.log ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M6 ECO_CLOCK_LAYERS=M4-M6 \
-	    ECO_CLOCK_SLEW_LIMIT=60 ECO_CLOCK_ACTION=move \
+	    ECO_CLOCK_SLEW_LIMIT=60 ECO_CLOCK_ACTION=move ECO_ROUTE_ALL=$$all \
 	    ECO_SLOW_LIBS="$(ENGINE_ECO_LIBS)" ECO_FAST_LIBS="$(ENGINE_ECO_LIBS)" ECO_TYPICAL_LIBS="$(ENGINE_ECO_LIBS)" \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(ENGINE_CORES) flow/common/eco_route.tcl \
 	    > $(ENGINE_WORK)/eco_route_$$step.log 2>&1 || { tail -20 $(ENGINE_WORK)/eco_route_$$step.log; exit 1; }; \

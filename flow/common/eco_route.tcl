@@ -127,9 +127,9 @@ global_route -start_incremental -allow_congestion
 # In top_route_8 the worst setup paths inside the top ran long wires behind
 # buffers of two to three drive strengths that the placement repair had put
 # there (slews of 200 to 250 ps into BUFx2 on the router's broadcast_fields
-# and the spine's turn_copy, -68.8 ps at SS). repair_timing sizes and buffers
-# on the extracted wires; the cells that it adds, resizes or moves lose their
-# lock and their nets are routed again, the rest stay where they are.
+# and the spine's turn_copy, -68.8 ps at SS). repair_timing sizes cells on
+# the extracted wires; the cells that it resizes or moves lose their lock
+# and their nets are routed again, the rest stay where they are.
 set setup_changed {}
 set setup_added 0
 if {$::env(ECO_STEP) eq "apply" && [info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
@@ -141,8 +141,12 @@ if {$::env(ECO_STEP) eq "apply" && [info exists ::env(ECO_SETUP_MARGIN)] && $::e
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+  # The resizer needs the platform's wire resistance. It sizes and swaps
+  # only: its rebuffering stopped on the top's routed database (RSZ-0074, no
+  # tree from the global routes of a north strip net).
+  source $platform/setRC.tcl
   repair_timing -setup -setup_margin [expr {$::env(ECO_SETUP_MARGIN) / 1000.0}] -skip_gate_cloning \
-    -skip_buffer_removal -skip_last_gasp -max_buffer_percent 5
+    -skip_buffer_removal -skip_buffering -skip_last_gasp
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
@@ -441,6 +445,24 @@ if {$empty_layer ne ""} {
   set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 }
 
+# With ECO_ROUTE_ALL = 1 every net loses its wires and keeps its guides
+# The router stopped on DRT-1231 in the ripup iterations of the ECO routes
+# of engine_route_5 and top_route_9, each time on the scan enable pin of a
+# register whose net the ECO had not touched, a new one on each attempt;
+# the engine's second attempt also ended with 49 violations. A net that is
+# routed from the start has its access points computed; the full route
+# along the kept guides is what the top's clock ECO does.
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL) == 1} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco_route: wires of $destroyed nets removed, guides kept"
+}
+
 # Route in detail, and again after each pin without an access point
 # The router can stop on a pin of a net that the ECO did not touch
 # (DRT-1231). That net loses its wires too, and the route runs again.
@@ -471,6 +493,13 @@ for {set attempt 0} {1} {incr attempt} {
   if {$attempt >= 3 || !$cleared} {
     error "eco_route: detailed route failed: $message"
   }
+}
+# A route that ends with violations fails the stage
+set channel [open $work/eco_route_drc.rpt]
+set violations [regexp -all {violation type} [read $channel]]
+close $channel
+if {$violations > 0} {
+  error "eco_route: the detailed route left $violations violations ($work/eco_route_drc.rpt)"
 }
 filler_placement $fillers
 global_connect
