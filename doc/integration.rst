@@ -428,11 +428,15 @@ core periods (10 ns) pass before the next clock edge.
 There are eight chains. Chain ``k`` starts at ``scan_in[k]``, runs through
 a share of the top's own flops and then through chain ``k`` of engines 0,
 1, 2, 3, 7, 6, 5 and 4, and ends at ``scan_out[k]``, so it starts and ends
-on the west edge. A lockup latch (``DLLx1_ASAP7_75t_R``, 64 in all) stands
-in front of each engine on each chain. It is clocked from the launching
-side (the top's tree in front of engine 0, and the previous engine's clock
-net after that), so that a shift across clock branches does not rest on
-skew. The chains are stitched by ``flow/common/scan_stitch.tcl`` in the engine
+on the west edge. A lockup latch (``DLLx2_ASAP7_75t_R``, 64 in all) stands
+in front of each engine on each chain, beside the engine's ``scan_in`` pin,
+which it drives. It is clocked from the capturing side (the clock net of
+the engine's own clock pin) and is transparent while the clock is low, so
+the engine's first scan flop sees the bit half a cycle after the latch
+opens and hold into the engine does not rest on the skew between clock
+branches; the long wire from the launching side lies on the full cycle in
+front of the latch. Builds before top_route_9 placed the latch at the
+launching side on that side's clock. The chains are stitched by ``flow/common/scan_stitch.tcl`` in the engine
 and by ``flow/pfe_top/scan_stitch.tcl`` at the top. The top's part is then
 ordered again by clock leaf after the tree is built
 (``flow/pfe_top/scan_order.tcl``), so take the order from the final

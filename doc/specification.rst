@@ -376,7 +376,9 @@ The engine has eight chains. Top chain ``k`` starts at ``scan_in[k]`` on
 the west edge, runs through the top's own flops and then through chain
 ``k`` of engines 0, 1, 2, 3, 7, 6, 5 and 4, and ends at ``scan_out[k]``
 near its start. Where a chain crosses between clock branches a lockup
-latch (``DLLx1_ASAP7_75t_R``) is inserted.
+latch (``DLLx2_ASAP7_75t_R``, transparent while the clock is low) is
+inserted beside the receiving engine's ``scan_in`` pin, on that engine's
+clock.
 
 Every macro is held idle while ``scan_en`` is high. The wrappers force
 ``ce_in`` and ``we_in`` low, so tables loaded by configuration survive

@@ -99,3 +99,9 @@ Records
 - `top_route_8 <top_route_8.rst>`_: the top on engine_route_3's views with
   the clock and buffer ECO stages; the clock ECO balanced to an outlying
   tap and left the top's registers 100 ps behind the engines'.
+- `engine_route_5 <engine_route_5.rst>`_: the clock leaf buffers of that
+  miss moved to their registers on the routed database; clock slew 49.1 ps
+  at TT by a probe, but the buffer ECO's detailed route failed; not used.
+- `top_route_9 <top_route_9.rst>`_: lockup latches beside the engine
+  pins, leaves cut by spread, the clock ECO aimed at the engines'
+  registers; stopped in the buffer ECO when the machine was stopped.
