@@ -39,3 +39,4 @@ engine_route_4,final report (clock step of the buffer ECO; not signed off),+6.4 
 top_route_8,sign-off for slack clocks and electrical only (all open),-139.1 (signoff SS),-5891 (final report),-27.2 (FF; signoff; -55.8 at SS),3261,0,5045 (global route),012f9d3 and 2123516
 engine_route_5,buffer ECO (clock steps routed; buffer ECO failed),-10.3 (clock steps; extracted),,-14.4 (FF; clock steps; extracted),0,49 (failed ECO route; not used),,7746a88 and b778042
 top_route_9,buffer ECO (stopped; no final),-97.1 (clock ECO; extracted),,-22.8 (FF; clock ECO; extracted),3174,,,7746a88 and 7700609
+engine_route_6,signoff (SIGNOFF PASS),+14.6 (signoff SS),0,+3.1 (FF; signoff),0,0,3482,7700609

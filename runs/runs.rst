@@ -105,3 +105,6 @@ Records
 - `top_route_9 <top_route_9.rst>`_: lockup latches beside the engine
   pins, leaves cut by spread, the clock ECO aimed at the engines'
   registers; stopped in the buffer ECO when the machine was stopped.
+- `engine_route_6 <engine_route_6.rst>`_: the engine rebuilt from
+  synthesis with the clock move and the full route of the buffer ECO;
+  SIGNOFF PASS (setup +14.6 ps, hold +3.1 ps, clock slew 31.7 ps at TT).
