@@ -11,32 +11,28 @@ into one port. Each engine holds 16 `fakeram_256x64` banks and one
 
 ![Routed top, eight engines around the spine, top logic in the strips and channels](runs/top_routed.png)
 
-The design is **not signed off**. The latest builds are engine_route_3
-and top_route_8, made from an empty build folder in one session with the
-flow of commits 012f9d3 to 2123516 (runs/engine_route_3.rst,
-runs/top_route_8.rst):
+The design is **not signed off** as a whole: the engine is, the top is
+not.
 
-- The engine's sign-off run (`signoff run signoff/pfe_engine.toml
-  --record`) ends in SIGNOFF OPEN with 27 checks passing, DRC and LVS
-  among them. The one open check is clock slew at TT, 85.6 ps against
-  60 ps at 33 register clock pins on six leaf nets that the tree left 60 um
-  from their registers beyond the context macro. Its static drop now meets
-  the 0.6% share (0.371% VDD, 0.404% VSS, from 0.852% and 0.840%), and
-  setup (+6.3 ps at SS), hold (+3.0 ps at FF) and data slew (worst
-  302.6 ps at FF) are met. A split of those clock nets on the routed
-  database mended the slew but cost 36 ps of register spread and a hold
-  miss, so the flow does not use it (runs/engine_route_4.rst).
-- The top, built on engine_route_3's views, is further from closure than
-  top_route_7: its clock ECO delayed every register tap to one outlying
-  tap, 80 to 180 ps behind the others, which left the top's registers
-  about 100 ps behind the engines'. Its sign-off run for slack, clocks
-  and electrical only reads setup -139.1 ps at SS and hold -55.8 ps at SS
-  and -27.2 ps at FF; its port registers (54.5 ps from the mean, from
-  107.5 ps) and clock slew (72 pins over, from 214) improved. The top's
-  other checks (DRC, LVS, IR and the rest), the flat timing, the
-  hierarchy skew and `make signoff` were not run on these builds: the
-  top's full sign-off run takes about 80 minutes and did not fit before
-  this landing.
+- The engine is signed off. engine_route_6, rebuilt from synthesis in an
+  empty build folder with the flow of commit 7700609 (14 threads), ends
+  its sign-off run (`signoff run signoff/pfe_engine.toml --record`) in
+  SIGNOFF PASS with 28 checks passing, DRC and LVS among them
+  (runs/engine_route_6.rst). The clock slew at TT that kept
+  engine_route_3 open (85.6 ps at 33 pins) is 31.7 ps, since the buffer
+  ECO now moves each slow leaf's buffer to its registers and routes every
+  net again along the kept guides. Setup +14.6 ps at SS, hold +3.1 ps at
+  FF, static drop 0.37% VDD and 0.40% VSS against the 0.6% share, and
+  every own check of the engine passes on that run.
+- The top is not signed off. Its last finished build is top_route_8 (on
+  engine_route_3's views), whose sign-off run for slack, clocks and
+  electrical only reads setup -139.1 ps at SS and hold -55.8 ps at SS and
+  -27.2 ps at FF (runs/top_route_8.rst). top_route_9, with the lockup
+  latches beside the engine pins and the clock ECO aimed at the engines'
+  registers, stopped in its buffer ECO when its machine was stopped
+  (runs/top_route_9.rst). The top's other checks (DRC, LVS, IR and the
+  rest), the flat timing, the hierarchy skew and `make signoff` were last
+  run in make_signoff_2.
 
 The last full run of `make signoff` is make_signoff_2, in a clean checkout
 of commit 82f227a (engine_route_2, top_route_7): 16 of its 21 steps passed
@@ -51,14 +47,14 @@ its reason.
 ## Targets and results
 
 Figures come from the run and commit that each row names: engine rows
-mostly from engine_route_3's sign-off run, top rows mostly from
+from engine_route_6's sign-off run and own checks, top rows mostly from
 make_signoff_2 on the builds of commit 82f227a. Times are at SS (0.63 V, 100 C) with 5%
 OCV unless a corner is given.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Engine setup slack, SS | >= 0 ps | +6.3 ps | engine_route_3 sign-off | 012f9d3 |
-| Engine hold slack, SS / FF | >= 0 ps | +11.8 ps / +3.0 ps | engine_route_3 sign-off | 012f9d3 |
+| Engine setup slack, SS | >= 0 ps | +14.6 ps | engine_route_6 sign-off | 7700609 |
+| Engine hold slack, SS / FF | >= 0 ps | +10.7 ps / +3.1 ps | engine_route_6 sign-off | 7700609 |
 | Top setup slack, SS | >= 0 ps | -139.1 ps, a lockup latch into engine 3's `scan_in` (open; top_route_7: -89.8 ps, the north strip's clock gate enables from `st_valid` and the router's `broadcast_fields`) | top_route_8 sign-off (slack, clocks, electrical only) | 012f9d3 and 2123516 |
 | Top hold slack, SS / TT / FF | >= 0 ps | -55.8 / -37.6 / -27.2 ps, from the engines into the south column and within the north strip (open; top_route_7: -16.2 / -34.8 / -49.8 ps) | top_route_8 sign-off (slack, clocks, electrical only) | 012f9d3 and 2123516 |
 | Flat setup / hold across the hierarchy | >= 0 ps | setup -167.2 ps SS (into engine 2's `scan_in` behind a lockup latch), -11.5 ps TT; hold -16.2 / -34.8 / -49.8 ps at SS / TT / FF (open) | make_signoff_2, `make final-timing` | 82f227a |
@@ -67,17 +63,17 @@ OCV unless a corner is given.
 | Stream beat to first candidate | <= 8 cycles | 6 cycles at the engine's ports | bench_1 | 480171a |
 | Match vector update | one cycle, beat to beat | by construction (no register inside the loop); the back-to-back and workload runs check every beat's candidates against the model | bench runs of make_signoff_2 | 82f227a |
 | SLVT share of cells | <= 28% | engine 9.1%, top 0.0%, whole design 7.8% of 229,083 cells | make_signoff_2 | 82f227a |
-| Engine utilization | 53% | 53.0% placed (make_signoff_2), 54.8% routed (engine_route_3) | make_signoff_2, engine_route_3 | 82f227a, 012f9d3 |
+| Engine utilization | 53% | 54.85% routed (`make final-utilization`, within its 52.5% to 55.5% band) | engine_route_6 | 7700609 |
 | Top channels | <= 12 um | 13 channels, the widest 12.000 um (the spine) | make_signoff_2 | 82f227a |
-| Clock skew within the engine | <= 80 ps | 69.2 / 64.5 / 62.9 ps at SS / TT / FF | engine_route_3, `make final-skew-engine` | 012f9d3 |
+| Clock skew within the engine | <= 80 ps | 51.9 / 38.8 / 35.4 ps at SS / TT / FF; port registers within 22.4 ps of the mean at SS | engine_route_6, `make final-skew-engine` | 7700609 |
 | Clock skew across the hierarchy | <= 100 ps | 189.0 / 156.6 / 140.3 ps at SS / TT / FF, from the north strip's early registers to engine 2 (open; 312.4 ps SS in make_signoff_1) | make_signoff_2, `make final-skew-top` | 82f227a |
 | Top port registers from the mean | <= 50 ps (sign-off), 40 ps (own) | 54.5 ps at SS, 26 of 2,391 over (open; top_route_7: 107.5 / 87.6 / 75.1 ps at SS / TT / FF) | top_route_8 sign-off (slack, clocks, electrical only) | 012f9d3 and 2123516 |
-| Clock slew at TT | <= 60 ps | engine 33 register clock pins over, worst 85.6 ps (open; engine_route_3); top 72 register clock pins over, worst 157.6 ps (open; top_route_8; 214 and 225.0 ps in top_route_7) | engine_route_3 sign-off, top_route_8 sign-off | 012f9d3, 2123516 |
-| Static IR drop, engine, virus load | <= 0.6% | 0.371% VDD, 0.404% VSS; 64-byte window 0.450% / 0.449% (`make final-ir-window`) | engine_route_3 sign-off | 012f9d3 |
+| Clock slew at TT | <= 60 ps | engine 31.7 ps, none over (engine_route_3: 85.6 ps at 33 pins); top 72 register clock pins over, worst 157.6 ps (open; top_route_8; 214 and 225.0 ps in top_route_7) | engine_route_6 sign-off, top_route_8 sign-off | 7700609, 2123516 |
+| Static IR drop, engine, virus load | <= 0.6% | 0.37% VDD, 0.40% VSS; 64-byte window 0.450% / 0.449% (`make final-ir-window`) | engine_route_6 sign-off | 7700609 |
 | Static IR drop, top, all engines at virus load | <= 1.8% | 0.95% VDD, 1.04% VSS | top_route_7 | 82f227a |
 | Static IR drop, assembled, 1.25 times the virus load | <= 3% | 1.730% VDD, 1.698% VSS | make_signoff_2, `make final-ir-assembled` | 82f227a |
 | Throughput | >= 100 Gb/s an engine, 800 Gb/s in all | 102.4 Gb/s an engine, 819.2 Gb/s at the top | make_signoff_2 bench runs | 82f227a |
-| Cells | plan 27,000 an engine, 14,000 top | engine 24,844 routed (20,042 synthesized; engine_route_3), top 33,771 routed (top_route_7) | engine_route_3, top_route_7 | 012f9d3, 82f227a |
+| Cells | plan 27,000 an engine, 14,000 top | engine 24,929 routed (20,042 synthesized; engine_route_6), top 33,771 routed (top_route_7) | engine_route_6, top_route_7 | 7700609, 82f227a |
 | Macros as placed | 136 | 136 (17 in each of the 8 engines) | top_route_7 | 82f227a |
 | Die area | engine <= 30,425 um2, top <= 295,760 um2 | 30,423 um2 and 288,797 um2 | make_signoff_2 | 82f227a |
 | Coverage, line / branch | >= 90% | engine 99.4% / 98.6%, top 100% / 99.5%; mutants caught: engine 30 of 30, top 30 of 30 (control 19 of 20) | make_signoff_2 | 82f227a |
@@ -87,14 +83,14 @@ derate) or on their abstract power are estimates. Sign-off counts each
 macro at its Liberty clock-pin energy plus the specification's SRAM
 figure, about 75 mW an engine against the specification's 24.8 mW, so the
 IR figures err on the safe side (`doc/power_grid.rst`). The check lines of
-the engine's sign-off run on engine_route_3 are in
+the engine's sign-off run on engine_route_6 are in
 `runs/signoff_pfe_engine.txt`, those of the top's last full run
 (make_signoff_2) in `runs/signoff_pfe_top.txt` and those of its timing
 run on top_route_8 in `runs/signoff_pfe_top_route_8.txt`; the recorded
 figures are in `runs/signoff.csv`. Runs are described in [runs/](runs/runs.rst); the
 static drop maps of each rail are `runs/ir_*_VDD.png` and
 `runs/ir_*_VSS.png` (`make ir-maps ir-maps-copy`): the engine's and its
-64-byte window's from engine_route_3, the top's and the assembled ones
+64-byte window's from engine_route_6, the top's and the assembled ones
 from make_signoff_2; each names its run in its title.
 
 ## What is closed and what is open
@@ -114,9 +110,9 @@ bench left shift on an unflushed pattern (runs/gatesim_scan_trace_1.rst);
 March BIST on the final netlists, with the top's fault in one engine only
 (runs/bist_final_netlist_1.rst); scan stitched at both levels and shifted
 through every chain of both final netlists; both levels routed to GDS
-with DRC and LVS passing; the engine's static drop within its 0.6% share
-(0.371% / 0.404%), its setup, hold and data slew, and its register skew
-(engine_route_3); the top's static drop and the assembled drop at 1.25
+with DRC and LVS passing; the engine, signed off in engine_route_6
+(SIGNOFF PASS, and every own check of the engine passing on that run);
+the top's static drop and the assembled drop at 1.25
 times (make_signoff_2); the hand-off views of both levels with their manifest (`make
 handoff`); the own checks of the final layouts, each shown failing on a
 planted fault.
@@ -124,13 +120,6 @@ planted fault.
 Open, each in `signoff/pending` with its figure and cause, except the
 top's global-route overflow, which no check of the project measures:
 
-- The engine's clock slew at TT: 85.6 ps against 60 ps at 33 register
-  clock pins on six leaf nets of the `u_select` entry clock gates, whose
-  buffers the tree placed 60 um from their registers beyond the context
-  macro (engine_route_3). Splitting those nets on the routed database met
-  the slew but added 36 ps of register spread (104.9 ps against 80 ps) and
-  a 2.1 ps hold miss at FF, so the flow leaves it out
-  (runs/engine_route_4.rst). This is the engine's only open sign-off item.
 - The top's timing and clocks. The tree is balanced on placement
   estimates and meets timing there, but on the extracted wires the taps
   spread out: in top_route_7 the north strip arrived 62 ps before the
@@ -151,9 +140,9 @@ top's global-route overflow, which no check of the project measures:
 - The top's global route keeps about 3,400 overflows, 97% of them at the
   router in the spine's centre where the eight ports' beats converge
   (runs/top_grt_2.rst); the detailed route ends with no violation.
-- The top's levels check stays open while the engine's run is OPEN
-  (last run in make_signoff_2, when the engine was OPEN on ir, slack and
-  electrical; engine_route_3 is OPEN on clock slew alone).
+- The top's levels check, last run in make_signoff_2 when the engine
+  was OPEN; the engine now passes (engine_route_6), and the check has not
+  run since on a top built on its views.
 - The engine views read up to 143.4 ps more setup slack at the engine's
   scan inputs, and 53.4 ps more at two reset inputs, than flat timing of
   the same netlists (`make handoff-check`, runs/handoff_2.rst).
