@@ -108,3 +108,6 @@ Records
 - `engine_route_6 <engine_route_6.rst>`_: the engine rebuilt from
   synthesis with the clock move and the full route of the buffer ECO;
   SIGNOFF PASS (setup +14.6 ps, hold +3.1 ps, clock slew 31.7 ps at TT).
+- `top_route_10 <top_route_10.rst>`_: the top on engine_route_6's views
+  with the whole flow of commit 7700609; causes traced: the clock's
+  latency and a clock net out of the hub that detours around the router.

@@ -1,0 +1,118 @@
+top_route_10
+============
+
+The top built in an empty build folder on a new machine with 11 threads
+(``make top-final top-routed-picture TOP_CORES=11``, from 02:14), on the
+views of engine_route_6, the first signed-off engine, with the flow of
+commit 7700609: the lockup latches beside the engine pins, clock leaves
+cut by spread, the clock ECO aimed at the engines' registers, and the
+buffer ECO that sizes for setup, repairs hold at both corners and routes
+every net again along the kept guides. It is the first top to run that
+whole flow (top_route_9 stopped in its buffer ECO).
+
+Tree and global route
+---------------------
+
+::
+
+   cts_post: engine registers +4.5 ps from the top's mean 823.8 ps (pins at 560.3 ps, middle of the engine tree 268.0 ps)
+   top_report: cts timing (ps) setup_slow -16.9, tns_slow -250.3, hold_slow 9.5, hold_tns_slow 0.0, setup_fast 41.0, tns_fast 0.0, hold_fast 4.4, hold_tns_fast 0.0
+   top_report: cts clock slow mean 825.6 ps, spread 193.1 ps (658.2 to 851.2), port registers 2359, worst +25.7 ps
+   top_report: cts clock slow hierarchy 658.2 to 873.4 ps, skew 215.2 ps
+   top_report: global route timing (ps) setup_slow -51.3, tns_slow -536.1, hold_slow 0.7, hold_tns_slow 0.0, setup_fast 0.0, tns_fast 0.0, hold_fast -6.3, hold_tns_fast -26.1
+   top_report: global route clock slow mean 848.6 ps, spread 215.0 ps (680.2 to 895.2), port registers 2320, worst -44.0 ps at g_port[0].u_north/u_buffer/skid_data[51]$_DFF_P_
+   top_report: global route clock slow hierarchy 680.2 to 897.8 ps, skew 217.6 ps
+
+The tree took 3 minutes and global route about 25. Global route kept
+3,720 overflows (2,823 on M6), at the router in the spine's centre as in
+every top since top_grt_2.
+
+Why the port paths into the north clock gates miss
+---------------------------------------------------
+
+A short script (not part of the flow) timed the global-route database
+on placement estimates at SS. Its worst path is the one that the stage
+report names, ``st_valid[0]`` into the enable of a clone of
+``g_port[0].u_north/u_buffer/u_head_gate`` (-10.3 ps on those estimates,
+-51.3 ps on the global route)::
+
+   clock network delay (propagated)   869.8   (launch: the input delay counts from the registers' mean arrival, late)
+   input external delay               500.0
+   st_valid[0] -> input buffer -> AND2 -> AO21 -> OA21 -> two BUFx12f wire buffers -> ENA   279.9
+   capture: clock network delay       728.7   (the clone's clock pin, early)
+   clock uncertainty                  -30.0
+   library setup time (ICGx4 ENA)     -59.3
+
+The clone's own clock pin arrives 823.3 ps late at SS, 27 ps before its
+six registers (850.5 ps). What the path loses is mostly the derate on the
+latency itself: the input delay counts from the late mean arrival (1.05
+times) and the gate captures on its early arrival (0.95 times), and with
+about 830 ps of latency that is about 80 ps. The latency comes from the
+tree's balancing: the fourteen register taps started at 278.5 to 625.8 ps
+and were padded to the latest (636.8 to 660.5 ps after three rounds,
+122 delay buffers), the clock-gate clones then to the latest gate (558.0
+to 760.5 ps, 2,852 delay buffers) and the leaves to the latest leaf
+(727.6 to 833.4 ps, 2,164 delay buffers); the engine feed then took 5
+delay buffers to bring the engines' registers to that mean. A shorter
+top tree (the specification's latency aim) would shrink the derate on
+every port path; the flow has not been changed for it.
+
+Detailed route and clock ECO
+----------------------------
+
+Detailed route took 38 minutes and ended with no violation. On the
+extracted wires the clock ECO read::
+
+   eco_clock: u_engine_0 clock pin 676.7 ps (slow), 440.3 ps (fast), registers at 965.7 ps
+   eco_clock: u_engine_1 clock pin 689.7 ps (slow), 450.6 ps (fast), registers at 980.6 ps
+   eco_clock: u_engine_3 clock pin 621.9 ps (slow), 397.3 ps (fast), registers at 902.9 ps
+   eco_clock: target 940.3 ps, the mean of the engines' registers (tree path 226.7 to 309.3 ps slow)
+   eco_clock: clktap_351 153.9 ps early, 6 buffers in front
+   eco_clock: clktap_435 19.5 ps late, 1 of 1 delay buffers taken out in front
+   eco_clock: 38 buffers added, 1 taken out
+
+The engines' clock pins arrive at 621.9 to 689.7 ps at SS on the
+extracted wires, against 570.3 to 588.6 ps at global route: the engine
+feed came out 50 to 100 ps slower than its estimate, and unevenly
+(engines 1 and 5 latest, 3 and 7 earliest), so the engines' registers
+spread over 78 ps between engines before the top's own spread, and the
+clock ECO aims the top's taps at 940.3 ps, about 90 ps more latency than
+the tree built. The clock legs were not compared with their estimates
+net by net in this run.
+
+Why the engine feed came out slow and uneven
+--------------------------------------------
+
+A short script (not part of the flow) followed each engine's clock pin
+back to the ``clk`` port on the routed database with the clock ECO's
+extraction, and another measured the routed length of the feed's nets.
+Both feeds run the same stages (trunk to the hub at the die centre, 140
+ps; the five delay buffers that the tree put in front of the engine feed,
+140 ps; then ``BUFx12`` repeaters every 64 um along the spine), but the
+first west net, ``clkspine_net_450`` from the hub, routes 218.1 um for a
+64.6 um span (140.6 um of it on M7, 74 vias) and takes 45.6 ps of wire
+against 12 to 14 ps for its peers (73 to 75 um routed, on M6). It runs
+out of the hub beside the router, where global route keeps its overflow,
+and the clock nets carry no non-default rule or layer range of their own,
+so the router takes a detour. The west engines (0, 1, 4, 5) come out 46
+to 68 ps behind the east ones. Each 64 um stage costs 52 to 56 ps at SS,
+so the engine pins stand at about 620 to 690 ps, and the tree pads the
+top's registers to match.
+
+The buffer ECO
+--------------
+
+On the clock ECO's extracted wires (the new nets unextracted after the
+edits)::
+
+   eco_route: routed setup -107.1 ps (slow), hold -26.2 ps (fast), -27.5 ps (slow), 28 pins over the slew limit
+   eco_route: setup repair resized or moved 41 cells and added 0
+   eco_route: after setup repair (new nets unextracted) setup -30.7 ps (slow), hold -26.2 ps (fast), -27.5 ps (slow), 26 pins over the slew limit
+   eco_route: hold round 2, 4 buffers, 3 pins skipped setup -30.7 ps (slow), hold -2.8 ps (fast), 5.1 ps (slow), 26 pins over the slew limit
+   eco_route: 0 clock buffers, 286 hold buffers, 13 slew buffers
+   eco_route: after the edits (new nets unextracted) setup -30.7 ps (slow), hold -2.8 ps (fast), 5.1 ps (slow), 16 pins over the slew limit
+   eco_route: wires of 38026 nets removed, guides kept
+
+The clock ECO's full detailed route took 44 minutes and ended with no
+violation. The buffer ECO's route of every net along the kept guides was
+running when this record was first written.

@@ -27,12 +27,18 @@ not.
 - The top is not signed off. Its last finished build is top_route_8 (on
   engine_route_3's views), whose sign-off run for slack, clocks and
   electrical only reads setup -139.1 ps at SS and hold -55.8 ps at SS and
-  -27.2 ps at FF (runs/top_route_8.rst). top_route_9, with the lockup
-  latches beside the engine pins and the clock ECO aimed at the engines'
-  registers, stopped in its buffer ECO when its machine was stopped
-  (runs/top_route_9.rst). The top's other checks (DRC, LVS, IR and the
-  rest), the flat timing, the hierarchy skew and `make signoff` were last
-  run in make_signoff_2.
+  -27.2 ps at FF (runs/top_route_8.rst). top_route_10, the first top on
+  the signed-off engine's views and the first to run the whole flow of
+  commit 7700609, was in its buffer ECO's detailed route at this
+  writing: before that route it read setup -30.7 ps at SS, hold -2.8 ps
+  at FF and 16 pins over the slew limit (runs/top_route_10.rst, which also
+  names the causes found: the clock's 830 to 940 ps of latency, whose
+  derate costs the port paths into the north clock gates about 80 ps, and
+  a 64 um clock net out of the hub that routes 218 um around the router
+  and puts the west engines' clock pins 46 to 68 ps behind the east
+  ones). The top's other checks (DRC, LVS, IR and the rest), the flat
+  timing, the hierarchy skew and `make signoff` were last run in
+  make_signoff_2.
 
 The last full run of `make signoff` is make_signoff_2, in a clean checkout
 of commit 82f227a (engine_route_2, top_route_7): 16 of its 21 steps passed
@@ -198,7 +204,8 @@ It runs the model's self-test, the four-state reset check,
 engine flow through placement, the placement, supply, floorplan and scan
 checks of the placed engine, the top's synthesis on the engine abstract,
 and `signoff run --early` at both levels, and ends with a line
-`N passed, N failed`. It took 15 to 17 minutes on this machine.
+`N passed, N failed`. It took 15 to 17 minutes on this machine, and 21
+minutes on four cores for commit ed256de (11 passed, 0 failed).
 
 `make signoff` rebuilds both levels to GDS, ECO stages included, runs both
 sign-off runs and every own check of the final layouts, and prints a
