@@ -114,5 +114,15 @@ edits)::
    eco_route: wires of 38026 nets removed, guides kept
 
 The clock ECO's full detailed route took 44 minutes and ended with no
-violation. The buffer ECO's route of every net along the kept guides was
-running when this record was first written.
+violation, and so did the buffer ECO's route of every net along the kept
+guides (about 45 minutes). On the new extraction the flavour swaps read::
+
+   eco: routed setup -29.9 ps (slow), hold -27.5 ps (fast), 0.6 ps (slow)
+   eco: hold round 0, 130 cells slower setup -29.9 ps (slow), hold -22.2 ps (fast), 0.6 ps (slow)
+   eco: setup round 0, 0 cells to SLVT setup -29.9 ps (slow), hold -22.3 ps (fast), 0.6 ps (slow)
+   eco: after ECO setup -29.9 ps (slow), hold -22.3 ps (fast), 0.6 ps (slow)
+
+The buffer ECO had left hold at -2.8 ps at FF with its new nets
+unextracted and three pins skipped; on the routed wires it reads -27.5
+ps, and the swaps bring it only to -22.3 ps. No cell on the setup paths
+had an SLVT twin to take.
