@@ -126,3 +126,21 @@ The buffer ECO had left hold at -2.8 ps at FF with its new nets
 unextracted and three pins skipped; on the routed wires it reads -27.5
 ps, and the swaps bring it only to -22.3 ps. No cell on the setup paths
 had an SLVT twin to take.
+
+Final report
+------------
+
+::
+
+   top_report: final timing (ps) setup_slow -29.6, tns_slow -156.2, hold_slow 0.4, hold_tns_slow 0.0, setup_fast 0.0, tns_fast 0.0, hold_fast -22.3, hold_tns_fast -4660.2
+   top_report: final clock slow mean 936.9 ps, spread 216.1 ps (762.1 to 978.2), port registers 2298, worst -42.3 ps at g_port[4].u_spine/u_buffer/out_data[52]$_DFF_P_
+   top_report: final clock slow engine pins (ps) 0 702.7, 1 714.8, 2 626.9, 3 619.2, 4 702.6, 5 714.6, 6 626.8, 7 619.2, tree path 226.7 to 309.3, middle -3.0 ps from the top's mean
+   top_report: final clock slow hierarchy 762.1 to 1024.1 ps, skew 262.0 ps
+   top_report: final clock fast hierarchy 454.2 to 658.1 ps, skew 203.9 ps
+   top_report: final 37094 cells, cell area 5276 um2, utilization 86.7%
+
+The routed picture is ``top_routed.png``. Against top_route_8 (final
+report: setup -139.3 ps, hold -32.5 ps at FF before its swaps), setup is
+much better and hold somewhat better; the hierarchy spread is worse (262.0
+ps at SS), since the west engines' clock pins stand about 90 ps after the
+east ones' (the hub net's detour above, grown on the final extraction).
