@@ -139,8 +139,9 @@ Final report
    top_report: final clock fast hierarchy 454.2 to 658.1 ps, skew 203.9 ps
    top_report: final 37094 cells, cell area 5276 um2, utilization 86.7%
 
-The routed picture is ``top_routed.png``. Against top_route_8 (final
-report: setup -139.3 ps, hold -32.5 ps at FF before its swaps), setup is
-much better and hold somewhat better; the hierarchy spread is worse (262.0
+The routed picture is ``top_routed.png``. Against top_route_8 (sign-off:
+setup -139.1 ps at SS, hold -27.2 ps at FF and -55.8 ps at SS), setup is
+much better and hold somewhat better, though sign-off has not yet judged
+this one; the hierarchy spread is worse (262.0
 ps at SS), since the west engines' clock pins stand about 90 ps after the
 east ones' (the hub net's detour above, grown on the final extraction).
