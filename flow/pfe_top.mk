@@ -149,14 +149,15 @@ $(TOP_BUILD)/eco_clock.odb: $(TOP_STAMPS)/eco-clock.hash
 # Setup repair, hold buffers and slew splits on the routed database, read on
 # the extracted wires, with only the nets of new, resized or moved cells
 # routed again; hold at both corners, up to 1,000 endpoints a round; the
-# detailed route then runs on every net along the kept guides (ECO_ROUTE_ALL)
+# detailed route then runs on every net along the kept guides (ECO_ROUTE_ALL),
+# except the clock nets that the ECO did not change (ECO_KEEP_CLOCK_WIRES)
 $(TOP_BUILD)/eco_route.odb: $(TOP_STAMPS)/eco-route.hash
 	@echo "pfe_top: hold buffer ECO"
 	mkdir -p $(TOP_BUILD)/eco_route
 	for step in extract apply; do \
 	  ECO_STEP=$$step ECO_WORK=$(abspath $(TOP_BUILD)/eco_route) ECO_ODB=$(abspath $(TOP_BUILD)/eco_clock.odb) \
 	  ECO_OUT=$(abspath $@) ECO_SDC=$(abspath constraints/pfe_top.sdc) ECO_LOG=$(abspath $(TOP_BUILD)/eco_route)/eco_route_$$step.log \
-	  ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M7 ECO_EMPTY_LAYER=M8 ECO_CLOCK_LAYERS=M5-M7 ECO_HOLD_ENDPOINTS=1000 ECO_SETUP_MARGIN=15 ECO_ROUTE_ALL=1 \
+	  ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M7 ECO_EMPTY_LAYER=M8 ECO_CLOCK_LAYERS=M5-M7 ECO_HOLD_ENDPOINTS=1000 ECO_SETUP_MARGIN=15 ECO_ROUTE_ALL=1 ECO_KEEP_CLOCK_WIRES=1 \
 	  ECO_SLOW_LIBS="$(abspath $(ENGINE_LIB))" ECO_FAST_LIBS="$(abspath $(ENGINE_FAST_LIB))" \
 	  openroad -exit -no_init -threads $(TOP_CORES) flow/common/eco_route.tcl > $(TOP_BUILD)/eco_route/eco_route_$$step.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco_route/eco_route_$$step.log; exit 1; }; \

@@ -452,15 +452,28 @@ if {$empty_layer ne ""} {
 # the engine's second attempt also ended with 49 violations. A net that is
 # routed from the start has its access points computed; the full route
 # along the kept guides is what the top's clock ECO does.
+# With ECO_KEEP_CLOCK_WIRES = 1 the clock nets that the ECO did not change
+# keep their wires, so that the clock arrivals on which hold was repaired
+# stand: in top_route_10 the full route moved the west engines' clock pins
+# 33 ps later and turned hold at FF from -2.8 to -27.5 ps.
 if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL) == 1} {
+  set keep_clock [expr {[info exists ::env(ECO_KEEP_CLOCK_WIRES)] && $::env(ECO_KEEP_CLOCK_WIRES) == 1}]
   set destroyed 0
+  set kept 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      if {$keep_clock && [$net getSigType] eq "CLOCK" && ![dict exists $changed [$net getName]]} {
+        incr kept
+        continue
+      }
       odb::dbWire_destroy [$net getWire]
       incr destroyed
     }
   }
   puts "eco_route: wires of $destroyed nets removed, guides kept"
+  if {$keep_clock} {
+    puts "eco_route: wires of $kept clock nets kept"
+  }
 }
 
 # Route in detail, and again after each pin without an access point
