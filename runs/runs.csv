@@ -40,4 +40,4 @@ top_route_8,sign-off for slack clocks and electrical only (all open),-139.1 (sig
 engine_route_5,buffer ECO (clock steps routed; buffer ECO failed),-10.3 (clock steps; extracted),,-14.4 (FF; clock steps; extracted),0,49 (failed ECO route; not used),,7746a88 and b778042
 top_route_9,buffer ECO (stopped; no final),-97.1 (clock ECO; extracted),,-22.8 (FF; clock ECO; extracted),3174,,,7746a88 and 7700609
 engine_route_6,signoff (SIGNOFF PASS),+14.6 (signoff SS),0,+3.1 (FF; signoff),0,0,3482,7700609
-top_route_10,final report (sign-off running),-29.6 (final report),-156,-22.3 (FF; final report),3720,0,5276,7700609
+top_route_10,sign-off without DRC and the function checks (slack and electrical open),-28.2 (signoff SS),-156 (final report),-22.3 (FF; signoff),3720,0,5276,7700609

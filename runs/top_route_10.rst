@@ -145,3 +145,59 @@ much better and hold somewhat better, though sign-off has not yet judged
 this one; the hierarchy spread is worse (262.0
 ps at SS), since the west engines' clock pins stand about 90 ps after the
 east ones' (the hub net's detour above, grown on the final extraction).
+
+Sign-off
+--------
+
+Two sign-off runs from the checkout at commit 0cc5f0c (with the pending
+list of that time), started at 05:22 beside each other: every check but
+the function checks that CI runs on the same RTL (bench, coverage,
+mutants) and DRC (``signoff run signoff/pfe_top.toml --only
+lock,design,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels,goals,gatesim
+-j 9 --out build/signoff/pfe_top``), and DRC alone (``--only lock,drc -j 5
+--out build/signoff/pfe_top_drc``). Neither used ``--record``. The first
+ended in 977 seconds::
+
+   PASS  clocks       port registers within 45.0 ps of the mean (FF; 50 ps), clock slew 45.6 ps at TT (60 ps), no pin over
+   PASS  ir           0.97% VDD, 1.27% VSS (1.8%)
+   PASS  levels       build/signoff/pfe_engine/report.json says PASS
+   PASS  lvs, routing, equiv, rtl, gatesim, power, grid, sdc, constrained, exceptions and the rest
+   OPEN  slack        setup -28.2 ps at SS (8 endpoints, the head-gate clones of north ports 0 and 4), hold -22.3 ps at FF (507 endpoints, spine registers into the west engines' st_data), -0.6 ps at TT (2)
+   OPEN  electrical   20 pins over 320 ps at SS, 2 at TT and FF (worst 591.3 ps at scan_lockup_chain3_before_u_engine_5/D)
+   SIGNOFF FAIL pfe_top (not signed off): 20 passed; failed: clocks, levels, goals; open: slack, electrical
+
+Clocks and levels failed only on their pending rows, which no longer had
+a miss under them (the rows are now removed). Goals failed because the
+bench, which gives ``bench_payload_gbps``, was not in the run. The top's
+clock figures pass for the first time: top_route_8 read 54.5 ps of port
+skew and 72 pins over the clock slew limit. The check lines are in
+``runs/signoff_pfe_top_route_10.txt``.
+
+Why the hold misses came back
+-----------------------------
+
+The buffer ECO repaired hold to -2.8 ps at FF on the extraction of the
+clock ECO's database, then removed the wires of every net, clock nets
+included, and routed them again. The same script as above read the
+engines' clock pins at SS on both databases:
+
+===========  ==========================  =====================
+Engine       buffer ECO's input          final (sign-off SPEF)
+===========  ==========================  =====================
+0, 4         675.9 ps                    709.0 ps
+1, 5         688.7 ps                    721.3 ps
+2, 6         633.8 ps                    633.1 ps
+3, 7         625.3 ps                    625.4 ps
+===========  ==========================  =====================
+
+The west engines' pins moved 33 ps later, the east ones not at all, so
+the hold of the spine registers into the west engines, repaired against
+the earlier arrivals, was lost. Commit d9d80ab keeps the wires of the
+clock nets that the buffer ECO does not change.
+
+The electrical miss
+-------------------
+
+The worst pin, the D input of the lockup latch beside engine 5's
+``scan_in[3]``, is the end of a 167 um net from a ``BUFx16f`` wire buffer
+at x = 540 um; the buffer ECO's slew split did not take that net.
