@@ -64,7 +64,7 @@ OCV unless a corner is given.
 | Engine hold slack, SS / FF | >= 0 ps | +10.7 ps / +3.1 ps | engine_route_6 sign-off | 7700609 |
 | Top setup slack, SS | >= 0 ps | -28.2 ps, `st_valid[4]` into a north head-gate clone's enable, 8 endpoints (open; top_route_8: -139.1 ps, top_route_7: -89.8 ps) | top_route_10 sign-off (without DRC and the function checks) | 7700609 |
 | Top hold slack, SS / TT / FF | >= 0 ps | +1.8 / -0.6 / -22.3 ps, the spine registers into the west engines' `st_data` at FF, 507 endpoints (open; top_route_8: -55.8 / -37.6 / -27.2 ps) | top_route_10 sign-off (without DRC and the function checks) | 7700609 |
-| Flat setup / hold across the hierarchy | >= 0 ps | setup -167.2 ps SS (into engine 2's `scan_in` behind a lockup latch), -11.5 ps TT; hold -16.2 / -34.8 / -49.8 ps at SS / TT / FF (open) | make_signoff_2, `make final-timing` | 82f227a |
+| Flat setup / hold across the hierarchy | >= 0 ps | setup -33.2 ps SS (into a north head-gate clone's enable); hold -8.0 / -9.5 / -33.2 ps at SS / TT / FF (open; make_signoff_2: -167.2 ps and -49.8 ps at FF) | top_route_10, `make final-timing` | 7700609 |
 | North stream ports, input delay | 500 ps | constrained; the ports' paths into the north clock gates miss setup by 28.2 ps (open) | top_route_10 sign-off | 7700609 |
 | South candidate port, output delay | 450 ps | met, worst output path +26.4 ps | top_route_7 | 82f227a |
 | Stream beat to first candidate | <= 8 cycles | 6 cycles at the engine's ports | bench_1 | 480171a |
@@ -73,8 +73,8 @@ OCV unless a corner is given.
 | Engine utilization | 53% | 54.85% routed (`make final-utilization`, within its 52.5% to 55.5% band) | engine_route_6 | 7700609 |
 | Top channels | <= 12 um | 13 channels, the widest 12.000 um (the spine) | top_route_10 (`make final-channels`) | 7700609 |
 | Clock skew within the engine | <= 80 ps | 51.9 / 38.8 / 35.4 ps at SS / TT / FF; port registers within 22.4 ps of the mean at SS | engine_route_6, `make final-skew-engine` | 7700609 |
-| Clock skew across the hierarchy | <= 100 ps | 189.0 / 156.6 / 140.3 ps at SS / TT / FF, from the north strip's early registers to engine 2 (open; 312.4 ps SS in make_signoff_1) | make_signoff_2, `make final-skew-top` | 82f227a |
-| Top port registers from the mean | <= 50 ps (sign-off), 40 ps (own) | sign-off: 42.5 / 41.7 / 45.0 ps at SS / TT / FF, none over 50 (top_route_8: 54.5 ps) | top_route_10 sign-off | 7700609 |
+| Clock skew across the hierarchy | <= 100 ps | 147.8 / 122.8 / 112.1 ps at SS / TT / FF, from engine 7's earliest register to engine 1's latest (open; 189.0 ps SS in make_signoff_2) | top_route_10, `make final-skew-top` | 7700609 |
+| Top port registers from the mean | <= 50 ps (sign-off), 40 ps (own) | sign-off: 42.5 / 41.7 / 45.0 ps at SS / TT / FF, none over 50 (top_route_8: 54.5 ps); own check: 43.8 / 40.5 / 44.0 ps, over its 40 ps (open) | top_route_10 sign-off, `make final-skew-top` | 7700609 |
 | Clock slew at TT | <= 60 ps | engine 31.7 ps, none over (engine_route_3: 85.6 ps at 33 pins); top 45.6 ps, none over (top_route_8: 72 pins over, worst 157.6 ps) | engine_route_6 sign-off, top_route_10 sign-off | 7700609 |
 | Static IR drop, engine, virus load | <= 0.6% | 0.37% VDD, 0.40% VSS; 64-byte window 0.450% / 0.449% (`make final-ir-window`) | engine_route_6 sign-off | 7700609 |
 | Static IR drop, top, all engines at virus load | <= 1.8% | 0.97% VDD, 1.27% VSS | top_route_10 sign-off | 7700609 |
@@ -147,16 +147,12 @@ top's global-route overflow, which no check of the project measures:
 - The engine views read up to 143.4 ps more setup slack at the engine's
   scan inputs, and 53.4 ps more at two reset inputs, than flat timing of
   the same netlists (`make handoff-check`, runs/handoff_2.rst).
-- The hierarchy skew (189.0 ps at SS against 100 ps, from the north
-  strip's early registers) and flat timing (setup -167.2 ps at SS into
-  engine 2's `scan_in`, hold -49.8 ps at FF), both from the same clock
-  offset and the lockup wires (make_signoff_2). The top's stage report
-  puts the hierarchy at 224.3 ps at SS in top_route_8. Its lockup latches
-  are now `DLLx2` with a buffer beside each engine's `scan_in` pin, and the
-  sign-off timing of top_route_8 still misses setup there by 139.1 ps:
-  the latch opens on the falling edge, so half a cycle carries the latch,
-  260 um of wire and the engine's own path to its first scan flop. Flat
-  timing was not run on top_route_8.
+- The hierarchy skew (147.8 ps at SS against 100 ps, the west engines'
+  clock pins 76 to 96 ps after the east ones'), the top's port registers
+  in the own check (44.0 ps at FF against its 40 ps; sign-off's 50 ps is
+  met), and flat timing (setup -33.2 ps at SS into the north clock gates,
+  hold -33.2 ps at FF into the lockup latches and the west engines), all
+  on top_route_10 (`make final-skew-top final-timing`).
 
 ## Release 1.0
 
