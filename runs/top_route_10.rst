@@ -201,3 +201,28 @@ The electrical miss
 The worst pin, the D input of the lockup latch beside engine 5's
 ``scan_in[3]``, is the end of a 167 um net from a ``BUFx16f`` wire buffer
 at x = 540 um; the buffer ECO's slew split did not take that net.
+
+Own checks
+----------
+
+On the netlists and parasitics of the two sign-off runs (engine_route_6
+and this one), ``make final-channels final-vt-top final-vt-design
+final-skew-top final-timing final-reset-top final-ir-assembled``::
+
+   TOP CHANNELS PASS: 13 channels, the widest 12.000 um, limit 12 um
+   VT SHARE PASS: SLVT is 0.0% of 37094 cells in 6_final.odb, at most 28%
+   VT SHARE PASS: SLVT is 7.6% of 236526 cells in 6_final.odb with 8 times 6_final.odb, at most 28%
+   CLOCK SKEW FAIL: 12 misses in pfe_top at SS, TT, FF in func, shift, first: func FF: register spread 112.1 ps over 100 ps
+   FLAT TIMING FAIL: 7 misses in pfe_top with 8 block parasitics at SS, TT, FF in func, shift, first: func FF: hold WNS -33.2 ps, TNS -5645.5 ps, 381 failing endpoints
+   RESET XCHECK PASS: pfe_top has known control outputs in all 32 cycles after a 16-cycle reset in the netlist final.v
+   IR ASSEMBLED PASS: VDD 1.215% (8.50 mV), worst engine u_engine_5 at 1.129%, top alone at 1.215%; VSS 1.593% (11.15 mV), worst engine u_engine_1 at 1.153%, top alone at 1.593%; at 1.25 times the virus power, against 3% (21.0 mV)
+
+The hierarchy spread is 147.8 / 122.8 / 112.1 ps at SS / TT / FF, from
+engine 7's earliest register to engine 1's latest (each engine within
+51.9 ps at SS); the port registers stand up to 43.8 ps (SS) and 44.0 ps
+(FF) from the top's mean against the own check's 40 ps. Flat timing reads
+setup -33.2 ps at SS (19 endpoints, the same north clock-gate enables)
+and hold -33.2 ps at FF (381 endpoints, engine 1's registers into the
+lockup latches beside engine 2's ``scan_in``, and the spine into the west
+engines), -9.5 ps at TT and -8.0 ps at SS. make_signoff_2 read 189.0 ps,
+-167.2 ps and -49.8 ps for the same three figures.
