@@ -207,7 +207,8 @@ Own checks
 
 On the netlists and parasitics of the two sign-off runs (engine_route_6
 and this one), ``make final-channels final-vt-top final-vt-design
-final-skew-top final-timing final-reset-top final-ir-assembled``::
+final-skew-top final-timing final-reset-top final-scan-top
+final-ir-assembled``::
 
    TOP CHANNELS PASS: 13 channels, the widest 12.000 um, limit 12 um
    VT SHARE PASS: SLVT is 0.0% of 37094 cells in 6_final.odb, at most 28%
@@ -215,6 +216,7 @@ final-skew-top final-timing final-reset-top final-ir-assembled``::
    CLOCK SKEW FAIL: 12 misses in pfe_top at SS, TT, FF in func, shift, first: func FF: register spread 112.1 ps over 100 ps
    FLAT TIMING FAIL: 7 misses in pfe_top with 8 block parasitics at SS, TT, FF in func, shift, first: func FF: hold WNS -33.2 ps, TNS -5645.5 ps, 381 failing endpoints
    RESET XCHECK PASS: pfe_top has known control outputs in all 32 cycles after a 16-cycle reset in the netlist final.v
+   SCAN SHIFT PASS: 8 chains of 4719, 4723, 4720, 4729, 4721, 4729, 4727, 4723 flops in pfe_top
    IR ASSEMBLED PASS: VDD 1.215% (8.50 mV), worst engine u_engine_5 at 1.129%, top alone at 1.215%; VSS 1.593% (11.15 mV), worst engine u_engine_1 at 1.153%, top alone at 1.593%; at 1.25 times the virus power, against 3% (21.0 mV)
 
 The hierarchy spread is 147.8 / 122.8 / 112.1 ps at SS / TT / FF, from
