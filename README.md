@@ -23,7 +23,11 @@ not.
   ECO now moves each slow leaf's buffer to its registers and routes every
   net again along the kept guides. Setup +14.6 ps at SS, hold +3.1 ps at
   FF, static drop 0.37% VDD and 0.40% VSS against the 0.6% share, and
-  every own check of the engine passes on that run.
+  every own check of the engine passes on that run. Commit d9d80ab edits
+  the buffer ECO's script, an input of the engine's stage, so `make`
+  redoes the engine from that stage; the engine's path through the
+  script is unchanged (it does not set `ECO_KEEP_CLOCK_WIRES`), but that
+  rebuild has not been run.
 - The top is not signed off. top_route_10, the first top on the
   signed-off engine's views and the first to run the whole flow of
   commit 7700609 (runs/top_route_10.rst), had a sign-off run without DRC
