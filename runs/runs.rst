@@ -111,3 +111,6 @@ Records
 - `top_route_10 <top_route_10.rst>`_: the top on engine_route_6's views
   with the whole flow of commit 7700609; causes traced: the clock's
   latency and a clock net out of the hub that detours around the router.
+- `top_route_11 <top_route_11.rst>`_: top_route_10 again from the buffer
+  ECO with the clock wires kept in its full route; hold at FF -6.5 ps
+  (from -22.3), setup -25.6 ps.
