@@ -139,7 +139,8 @@ Final report
    top_report: final clock fast hierarchy 454.2 to 658.1 ps, skew 203.9 ps
    top_report: final 37094 cells, cell area 5276 um2, utilization 86.7%
 
-The routed picture is ``top_routed.png``. Against top_route_8 (sign-off:
+The routed picture ``top_routed.png`` is now top_route_11's, the same
+build after its buffer ECO was run again. Against top_route_8 (sign-off:
 setup -139.1 ps at SS, hold -27.2 ps at FF and -55.8 ps at SS), setup is
 much better and hold somewhat better, though sign-off has not yet judged
 this one; the hierarchy spread is worse (262.0

@@ -41,8 +41,11 @@ not.
   the run left out. The DRC run of that top was still running at this
   writing. Commit d9d80ab, made after it, keeps the clock wires in the
   buffer ECO's full route, since the reroute of the clock moved the west
-  engines' clock pins 33 ps later and undid the hold repair; the top's
-  buffer ECO was running again with it at this writing.
+  engines' clock pins 33 ps later and undid the hold repair. The same
+  build taken again from the buffer ECO with it (top_route_11, sign-off
+  for parasitics, slack, clocks and electrical only) reads hold -6.5 ps
+  at FF at 41 endpoints, setup -25.6 ps at SS and 19 slew pins at SS; the
+  own checks and DRC were not run on it.
 
 The last full run of `make signoff` is make_signoff_2, in a clean checkout
 of commit 82f227a (engine_route_2, top_route_7): 16 of its 21 steps passed
