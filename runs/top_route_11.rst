@@ -40,5 +40,7 @@ later, without ``--record``)::
 
 Against top_route_10's sign-off: setup -25.6 ps against -28.2 ps (the
 same north clock-gate enables), hold at FF -6.5 ps at 41 endpoints
-against -22.3 ps at 507, and 19 slew pins at SS against 20. The own
+against -22.3 ps at 507, and 19 slew pins at SS against 20. Clocks pass
+(port registers within 43.1 ps of the mean at SS, clock slew 45.7 ps at
+TT); the run ends in SIGNOFF PARTIAL, open on slack and electrical. The own
 checks (skew, flat timing) and DRC were not run on this build.

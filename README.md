@@ -69,8 +69,8 @@ OCV unless a corner is given.
 |---|---|---|---|---|
 | Engine setup slack, SS | >= 0 ps | +14.6 ps | engine_route_6 sign-off | 7700609 |
 | Engine hold slack, SS / FF | >= 0 ps | +10.7 ps / +3.1 ps | engine_route_6 sign-off | 7700609 |
-| Top setup slack, SS | >= 0 ps | -28.2 ps, `st_valid[4]` into a north head-gate clone's enable, 8 endpoints (open; top_route_8: -139.1 ps, top_route_7: -89.8 ps) | top_route_10 sign-off (without DRC and the function checks) | 7700609 |
-| Top hold slack, SS / TT / FF | >= 0 ps | +1.8 / -0.6 / -22.3 ps, the spine registers into the west engines' `st_data` at FF, 507 endpoints (open; top_route_8: -55.8 / -37.6 / -27.2 ps) | top_route_10 sign-off (without DRC and the function checks) | 7700609 |
+| Top setup slack, SS | >= 0 ps | -25.6 ps, `st_valid[4]` into a north head-gate clone's enable, 8 endpoints (open; top_route_10: -28.2 ps, top_route_8: -139.1 ps) | top_route_11 sign-off (parasitics, slack, clocks, electrical only) | d9d80ab |
+| Top hold slack, SS / TT / FF | >= 0 ps | met / -2.1 / -6.5 ps, at FF 41 endpoints from the north strip into the spine (open; top_route_10: +1.8 / -0.6 / -22.3 ps) | top_route_11 sign-off (parasitics, slack, clocks, electrical only) | d9d80ab |
 | Flat setup / hold across the hierarchy | >= 0 ps | setup -33.2 ps SS (into a north head-gate clone's enable); hold -8.0 / -9.5 / -33.2 ps at SS / TT / FF (open; make_signoff_2: -167.2 ps and -49.8 ps at FF) | top_route_10, `make final-timing` | 7700609 |
 | North stream ports, input delay | 500 ps | constrained; the ports' paths into the north clock gates miss setup by 28.2 ps (open) | top_route_10 sign-off | 7700609 |
 | South candidate port, output delay | 450 ps | met, worst output path +26.4 ps | top_route_7 | 82f227a |
