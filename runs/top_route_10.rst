@@ -167,6 +167,11 @@ ended in 977 seconds::
    OPEN  electrical   20 pins over 320 ps at SS, 2 at TT and FF (worst 591.3 ps at scan_lockup_chain3_before_u_engine_5/D)
    SIGNOFF FAIL pfe_top (not signed off): 20 passed; failed: clocks, levels, goals; open: slack, electrical
 
+The DRC run ended in 5,444 seconds with ``PASS  drc  3 of 3 items
+passed`` (the deck ran on 583 of the die's 2,912 windows, as the tool
+draws them; 467,383 markers lie in 16 rules that stock blocks break too
+and are not judged).
+
 Clocks and levels failed only on their pending rows, which no longer had
 a miss under them (the rows are now removed). Goals failed because the
 bench, which gives ``bench_payload_gbps``, was not in the run. The top's
