@@ -114,3 +114,7 @@ Records
 - `top_route_11 <top_route_11.rst>`_: top_route_10 again from the buffer
   ECO with the clock wires kept in its full route; hold at FF -6.5 ps
   (from -22.3), setup -25.6 ps.
+- `engine_route_7 <engine_route_7.rst>`_: engine_route_6 again from its
+  buffer ECO after the script's edit; the full route did not repeat
+  (setup +4.7 ps against +14.6 ps), SIGNOFF PASS without record; the top
+  stays on engine_route_6's views.
