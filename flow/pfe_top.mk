@@ -10,6 +10,7 @@ TOP_ENGINE_VIEWS ?= $(if $(wildcard build/pfe_engine/views/pfe_engine.lef),build
 ENGINE_LEF ?= $(TOP_ENGINE_VIEWS)/pfe_engine.lef
 ENGINE_LIB ?= $(TOP_ENGINE_VIEWS)/pfe_engine_slow.lib
 ENGINE_FAST_LIB ?= $(TOP_ENGINE_VIEWS)/pfe_engine_fast.lib
+ENGINE_TYPICAL_LIB ?= $(TOP_ENGINE_VIEWS)/pfe_engine_typical.lib
 ENGINE_GDS ?= build/pfe_engine/results/asap7/pfe_engine/base/6_final.gds
 TOP_NETLIST ?=
 
@@ -52,10 +53,15 @@ TOP_INPUTS.eco-clock = $(TOP_BUILD)/routed.odb flow/pfe_top/eco_clock.tcl flow/p
   flow/pfe_top/clock_procs.tcl constraints/pfe_top.sdc $(ENGINE_LIB) $(ENGINE_FAST_LIB)
 TOP_INPUTS.eco-route = $(TOP_BUILD)/eco_clock.odb flow/common/eco_route.tcl constraints/pfe_top.sdc $(ENGINE_LIB) $(ENGINE_FAST_LIB)
 TOP_INPUTS.eco = $(TOP_BUILD)/eco_route.odb flow/common/eco.tcl constraints/pfe_top.sdc $(ENGINE_LIB) $(ENGINE_FAST_LIB)
-TOP_INPUTS.final = $(TOP_BUILD)/eco.odb flow/pfe_top/final_prepare.tcl flow/pfe_top/final_report.tcl $(ENGINE_GDS)
+TOP_INPUTS.eco-final-clock = $(TOP_BUILD)/eco.odb flow/pfe_top/eco_final.tcl flow/pfe_top/clock_procs.tcl \
+  flow/pfe_top/stage_report.tcl constraints/pfe_top.sdc $(ENGINE_LIB) $(ENGINE_TYPICAL_LIB) $(ENGINE_FAST_LIB)
+TOP_INPUTS.eco-final = $(TOP_BUILD)/eco_final_clock.odb flow/pfe_top/eco_final.tcl flow/pfe_top/clock_procs.tcl \
+  flow/pfe_top/stage_report.tcl constraints/pfe_top.sdc $(ENGINE_LIB) $(ENGINE_TYPICAL_LIB) $(ENGINE_FAST_LIB)
+TOP_INPUTS.final = $(TOP_BUILD)/eco_final.odb flow/pfe_top/final_prepare.tcl flow/pfe_top/final_report.tcl $(ENGINE_GDS)
 TOP_INPUTS.routed-picture = $(TOP_BUILD)/final/6_final.odb flow/pfe_top/picture.py
 
-.PHONY: top-synth top-floorplan top-place top-ir-grid top-picture top-cts top-route top-eco-clock top-eco-route top-eco top-final top-routed-picture \
+.PHONY: top-synth top-floorplan top-place top-ir-grid top-picture top-cts top-route top-eco-clock top-eco-route top-eco \
+  top-eco-final-clock top-eco-final top-final top-routed-picture \
   top-clean FORCE
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -67,13 +73,15 @@ top-route: $(TOP_BUILD)/routed.odb
 top-eco-clock: $(TOP_BUILD)/eco_clock.odb
 top-eco-route: $(TOP_BUILD)/eco_route.odb
 top-eco: $(TOP_BUILD)/eco.odb
+top-eco-final-clock: $(TOP_BUILD)/eco_final_clock.odb
+top-eco-final: $(TOP_BUILD)/eco_final.odb
 top-final: $(TOP_BUILD)/final/6_final.odb
 top-routed-picture: $(TOP_BUILD)/routed.png
 
 # Rewrite a stage's stamp only when the hash of its inputs changes
 $(TOP_STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(abspath $(ENGINE_LEF) $(ENGINE_LIB)) $(TOP_DONT_USE_SYNTH) $(TOP_DONT_USE) $(if $(filter cts route eco-clock eco-route eco final,$*),$(abspath $(ENGINE_FAST_LIB)) $(FLOW_HOME))"; \
+	@{ echo "$(abspath $(ENGINE_LEF) $(ENGINE_LIB)) $(TOP_DONT_USE_SYNTH) $(TOP_DONT_USE) $(if $(filter cts route eco-clock eco-route eco final,$*),$(abspath $(ENGINE_FAST_LIB)) $(FLOW_HOME))$(if $(filter eco-final-clock eco-final,$*),$(abspath $(ENGINE_FAST_LIB) $(ENGINE_TYPICAL_LIB)) $(FLOW_HOME))"; \
 	  sha256sum $(TOP_INPUTS.$*) | cut -c1-64; } \
 	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "pfe_top: $* inputs changed"; fi
@@ -88,6 +96,8 @@ $(TOP_STAMPS)/route.hash: $(TOP_INPUTS.route)
 $(TOP_STAMPS)/eco-clock.hash: $(TOP_INPUTS.eco-clock)
 $(TOP_STAMPS)/eco-route.hash: $(TOP_INPUTS.eco-route)
 $(TOP_STAMPS)/eco.hash: $(TOP_INPUTS.eco)
+$(TOP_STAMPS)/eco-final-clock.hash: $(TOP_INPUTS.eco-final-clock)
+$(TOP_STAMPS)/eco-final.hash: $(TOP_INPUTS.eco-final)
 $(TOP_STAMPS)/final.hash: $(TOP_INPUTS.final)
 $(TOP_STAMPS)/routed-picture.hash: $(TOP_INPUTS.routed-picture)
 
@@ -178,10 +188,41 @@ $(TOP_BUILD)/eco.odb: $(TOP_STAMPS)/eco.hash
 	cp $(TOP_RESULTS)/5_route.odb $@
 	@grep -h '^eco:' $(TOP_BUILD)/eco/eco_choose.log $(TOP_BUILD)/eco/eco_apply.log
 
+# Final ECO on the routed database, read at SS, TT and FF on the extracted
+# wires: first the clock (the engines' clock pins together, early register
+# groups and clock gates whose enable misses setup delayed), routed and
+# extracted again; then setup sizing, slew splits and hold buffers. Each
+# step routes only the nets of the cells that it changed.
+ECO_FINAL_ENV = ECO_WORK=$(abspath $(TOP_BUILD)/eco_final) ECO_SDC=$(abspath constraints/pfe_top.sdc) \
+  ECO_SLOW_LIBS="$(abspath $(ENGINE_LIB))" ECO_TYPICAL_LIBS="$(abspath $(ENGINE_TYPICAL_LIB))" \
+  ECO_FAST_LIBS="$(abspath $(ENGINE_FAST_LIB))"
+$(TOP_BUILD)/eco_final_clock.odb: $(TOP_STAMPS)/eco-final-clock.hash
+	@echo "pfe_top: final clock ECO"
+	mkdir -p $(TOP_BUILD)/eco_final
+	for step in extract clock; do \
+	  $(ECO_FINAL_ENV) ECO_STEP=$$step ECO_ODB=$(abspath $(TOP_BUILD)/eco.odb) ECO_SPEF=$(abspath $(TOP_BUILD)/eco_final/eco.spef) \
+	  ECO_OUT=$(abspath $@) \
+	  openroad -exit -no_init -threads $(TOP_CORES) flow/pfe_top/eco_final.tcl > $(TOP_BUILD)/eco_final/clock_$$step.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/eco_final/clock_$$step.log; exit 1; }; \
+	done
+	@grep -h '^eco_final:' $(TOP_BUILD)/eco_final/clock_clock.log | tail -8
+
+$(TOP_BUILD)/eco_final.odb: $(TOP_STAMPS)/eco-final.hash
+	@echo "pfe_top: final ECO"
+	mkdir -p $(TOP_BUILD)/eco_final
+	for step in extract fix; do \
+	  $(ECO_FINAL_ENV) ECO_STEP=$$step ECO_ODB=$(abspath $(TOP_BUILD)/eco_final_clock.odb) \
+	  ECO_SPEF=$(abspath $(TOP_BUILD)/eco_final/clock.spef) ECO_OUT=$(abspath $@) \
+	  openroad -exit -no_init -threads $(TOP_CORES) flow/pfe_top/eco_final.tcl > $(TOP_BUILD)/eco_final/fix_$$step.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/eco_final/fix_$$step.log; exit 1; }; \
+	done
+	@grep -h '^eco_final:' $(TOP_BUILD)/eco_final/fix_fix.log | tail -8
+
 # Fill, extraction, final report and GDS with the engines merged in
 $(TOP_BUILD)/final/6_final.odb: $(TOP_STAMPS)/final.hash
 	@echo "pfe_top: final report and GDS"
 	@test -f $(ENGINE_GDS) || { echo "pfe_top: engine GDS $(ENGINE_GDS) is missing"; exit 1; }
+	cp $(TOP_BUILD)/eco_final.odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS_LAYOUT) clean_finish
 	$(TOP_ORFS_LAYOUT) do-final
 	$(TOP_ORFS_LAYOUT) do-gds
