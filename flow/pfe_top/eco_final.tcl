@@ -33,7 +33,7 @@ proc setting {name default} {
 set stage_delay [setting ECO_STAGE_DELAY 24.0]
 # Setup margin of the sizing and of the clock moves, hold target (ps)
 set setup_margin [setting ECO_SETUP_MARGIN 10.0]
-set hold_target [setting ECO_HOLD_MARGIN 6.0]
+set hold_target [setting ECO_HOLD_MARGIN 12.0]
 # Widest register spread across the hierarchy that the clock step aims
 # under, and the port registers' distance from the top's mean (ps, SS),
 # against the skew check's 100 and 40 ps: the engines' registers, estimated
@@ -432,8 +432,12 @@ if {$step eq "fix"} {
   # Hold: a buffer beside each pin that misses, at any corner
   # top_route_11's sign-off missed hold at FF (41 endpoints, north out_data
   # into the spine's skid_data) and at TT (7, ports into the north skid_data),
-  # a corner that the buffer ECO did not read. A pin without 20 ps of setup
-  # slack for the buffer keeps its path, and a port keeps its own.
+  # a corner that the buffer ECO did not read. The target (ECO_HOLD_MARGIN,
+  # 12 ps) covers the route of every net that follows: in top_route_11 that
+  # route turned the buffer ECO's -2.8 ps at FF into -15.3 ps. A pin without
+  # 40 ps of setup slack at SS keeps its path, since a BUFx2 costs it 25 to
+  # 35 ps there (the first fix step, with 20 ps, left setup at -8.9 ps on
+  # north out_data pins); a port keeps its own.
   # An engine's input pin gets ECO_ENGINE_HOLD_MARGIN more: on top_route_11
   # the engine's view read hold at FF 11 to 12 ps better than flat timing
   # of the engine's netlist on the spine's paths into the west engines
@@ -465,7 +469,7 @@ if {$step eq "fix"} {
         continue
       }
       set setup [get_property $pin slack_max]
-      if {$setup ne "" && $setup < 20.0} {
+      if {$setup ne "" && $setup < 40.0} {
         incr skipped
         continue
       }
@@ -605,26 +609,15 @@ proc count_violations {} {
   return [regexp -all {violation type} $report]
 }
 
-# The clock step routes every net but the unchanged clock nets: in its
-# first run on top_route_11 the route of the changed nets alone left 32
-# violations (shorts and end-of-line spacing in the north strip, at the
+# Both steps route every net but the unchanged clock nets. In the clock
+# step's first run on top_route_11 the route of the changed nets alone left
+# 32 violations (shorts and end-of-line spacing in the north strip, at the
 # north clock gates' outputs and at new clock buffers beside registers),
 # and clearing the 24 nets named in them and routing again left the same
-# 32. The fix step routes its changed nets alone, so that the hold repair
-# stands on the same wires elsewhere, and routes every net only if that
-# leaves violations.
-if {$step eq "clock"} {
-  remove_unchanged_wires
-  route_in_detail
-} else {
-  route_in_detail
-  set violations [count_violations]
-  if {$violations > 0} {
-    puts "eco_final: $violations violations after the route of the changed nets; every net routed again"
-    remove_unchanged_wires
-    route_in_detail
-  }
-}
+# 32; in the fix step's first run the route of the 1,554 changed nets of
+# 839 cells still had 4,685 violations after three passes.
+remove_unchanged_wires
+route_in_detail
 set violations [count_violations]
 if {$violations > 0} {
   error "eco_final: the detailed route left $violations violations ($work/eco_final_drc.rpt)"
