@@ -118,3 +118,7 @@ Records
   buffer ECO after the script's edit; the full route did not repeat
   (setup +4.7 ps against +14.6 ps), SIGNOFF PASS without record; the top
   stays on engine_route_6's views.
+- `top_route_12 <top_route_12.rst>`_: top_route_11 through the final ECO
+  stages; engine pins within 32.8 ps, setup -5.1 ps, one slew pin,
+  hierarchy spread 107.2 ps at SS (TT and FF pass), hold -19.0 ps and
+  port skew 51.2 ps at FF from corner-dependent skew.

@@ -7,13 +7,13 @@ pfe_engine,core_area_um2,29629.6
 pfe_engine,die_area_um2,30422.8
 pfe_engine,excepted_endpoints,0
 pfe_engine,exceptions,1
-pfe_engine,hold_slack_ns,0.003054
+pfe_engine,hold_slack_ns,0.00312
 pfe_engine,period_ns,1
-pfe_engine,power_mw,85.1932
-pfe_engine,setup_slack_ns,0.01464
+pfe_engine,power_mw,85.19
+pfe_engine,setup_slack_ns,0.004723
 pfe_engine,synth_cells,20042
 pfe_engine,timed_endpoints,18561
-pfe_engine,wire_length_um,333351
+pfe_engine,wire_length_um,333296
 pfe_top,bench_payload_gbps,819.2
 pfe_top,bench_virus_end_ns,7731.5
 pfe_top,bench_virus_start_ns,4731.5

@@ -9,43 +9,44 @@ the streams, broadcasts configuration packets and merges the candidates
 into one port. Each engine holds 16 `fakeram_256x64` banks and one
 `fakeram_256x128` context macro, 136 macros in all.
 
-![Routed top, eight engines around the spine, top logic in the strips and channels](runs/top_routed.png)
+![Routed top (top_route_12), eight engines around the spine, top logic in the strips and channels](runs/top_routed.png)
 
 The design is **not signed off** as a whole: the engine is, the top is
 not.
 
 - The engine is signed off. engine_route_6, rebuilt from synthesis in an
-  empty build folder with the flow of commit 7700609 (14 threads), ends
-  its sign-off run (`signoff run signoff/pfe_engine.toml --record`) in
-  SIGNOFF PASS with 28 checks passing, DRC and LVS among them
-  (runs/engine_route_6.rst). The clock slew at TT that kept
-  engine_route_3 open (85.6 ps at 33 pins) is 31.7 ps, since the buffer
-  ECO now moves each slow leaf's buffer to its registers and routes every
-  net again along the kept guides. Setup +14.6 ps at SS, hold +3.1 ps at
-  FF, static drop 0.37% VDD and 0.40% VSS against the 0.6% share, and
-  every own check of the engine passes on that run. Commit d9d80ab edits
-  the buffer ECO's script, an input of the engine's stage, so `make`
-  redoes the engine from that stage; the engine's path through the
-  script is unchanged (it does not set `ECO_KEEP_CLOCK_WIRES`), but that
-  rebuild has not been run.
-- The top is not signed off. top_route_10, the first top on the
-  signed-off engine's views and the first to run the whole flow of
-  commit 7700609 (runs/top_route_10.rst), had a sign-off run without DRC
-  and without the function checks that CI runs on the same RTL: SIGNOFF FAIL
-  with 20 checks passing, clocks, IR, levels, LVS, equivalence and
-  gate-level simulation among them. Slack stays open (setup -28.2 ps at
-  SS into the north clock gates' enables, hold -22.3 ps at FF from the
-  spine into the west engines), and so does electrical (20 pins over the
-  slew limit at SS). Clocks and levels failed only on pending rows that
-  had no miss left under them, and goals on a figure of the bench that
-  the run left out. Its DRC run, apart, passes (583 of the die's 2,912
-  windows, as the tool draws them). Commit d9d80ab, made after it, keeps the clock wires in the
-  buffer ECO's full route, since the reroute of the clock moved the west
-  engines' clock pins 33 ps later and undid the hold repair. The same
-  build taken again from the buffer ECO with it (top_route_11, sign-off
-  for parasitics, slack, clocks and electrical only) reads hold -6.5 ps
-  at FF at 41 endpoints, setup -25.6 ps at SS and 19 slew pins at SS; the
-  own checks and DRC were not run on it.
+  empty build folder with the flow of commit 7700609 (14 threads), ended
+  its sign-off run in SIGNOFF PASS (runs/engine_route_6.rst). Commit
+  d9d80ab edited the buffer ECO's script, so `make` redid the engine from
+  that stage: engine_route_7 (runs/engine_route_7.rst). The engine's path
+  through the script is unchanged, yet its full detailed route did not
+  repeat at the same thread count (setup +4.7 ps against +14.6 ps; the
+  same abstract, boundary arcs within a few ps). engine_route_7 ends its
+  recorded sign-off run (`signoff run signoff/pfe_engine.toml --record`)
+  in SIGNOFF PASS with 28 checks passing, DRC and LVS among them: setup
+  +4.7 ps at SS, hold +3.1 ps at FF, static drop within the 0.6% share.
+  It is the engine in the build folder and the one the top's sign-off
+  run times and merges.
+- The top is not signed off. top_route_12 is top_route_11 taken through
+  the new final ECO stages (commits f9eb64b and 5b0b12f): a clock stage
+  that brings the engines' clock pins together and delays early register
+  groups and clock gates whose enables miss setup, and a fix stage for
+  setup, slew and hold at SS, TT and FF (runs/top_route_12.rst). Its
+  flow timed the engines by engine_route_6's views; its sign-off run,
+  without DRC and without coverage and mutants, times them by
+  engine_route_7's views: SIGNOFF FAIL with 23 checks passing, IR, LVS,
+  levels, equivalence, gate-level simulation and the bench among them.
+  Open: slack (setup -5.1 ps at SS at 5 clock-gate enables of north port
+  0, from -25.6 ps; hold -19.0 ps at FF at 31 endpoints of north port 0,
+  from -6.5 ps; TT hold now met), electrical (one pin at 328.5 ps against
+  320 ps, from 19 pins) and clocks (port registers 51.2 ps from the mean
+  at FF against 50 ps; it passed at 43.1 ps in top_route_11). The clock
+  stage judges at SS only, and the tree's delay-buffer padding scales
+  differently to FF from its wire-dominated branches, which is the cause
+  of the hold and FF port-skew misses. Its DRC run was not finished when
+  this commit was made. The top's stages in the build folder were built
+  on engine_route_6's views, so `make` redoes the top from synthesis on
+  engine_route_7's.
 
 The last full run of `make signoff` is make_signoff_2, in a clean checkout
 of commit 82f227a (engine_route_2, top_route_7): 16 of its 21 steps passed
@@ -60,19 +61,21 @@ its reason.
 ## Targets and results
 
 Figures come from the run and commit that each row names: engine rows
-from engine_route_6's sign-off run and own checks, top rows from
-top_route_10's sign-off run and own checks where they measured them, and
-otherwise from make_signoff_2 on the builds of commit 82f227a. Times are at SS (0.63 V, 100 C) with 5%
+from engine_route_7's sign-off run or engine_route_6's sign-off run and
+own checks (the engine's own checks were not run on engine_route_7), top
+rows from top_route_12's sign-off run and own checks where they measured
+them, then top_route_10's, and otherwise from make_signoff_2 on the
+builds of commit 82f227a. Times are at SS (0.63 V, 100 C) with 5%
 OCV unless a corner is given.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Engine setup slack, SS | >= 0 ps | +14.6 ps | engine_route_6 sign-off | 7700609 |
-| Engine hold slack, SS / FF | >= 0 ps | +10.7 ps / +3.1 ps | engine_route_6 sign-off | 7700609 |
-| Top setup slack, SS | >= 0 ps | -25.6 ps, `st_valid[4]` into a north head-gate clone's enable, 8 endpoints (open; top_route_10: -28.2 ps, top_route_8: -139.1 ps) | top_route_11 sign-off (parasitics, slack, clocks, electrical only) | d9d80ab |
-| Top hold slack, SS / TT / FF | >= 0 ps | met / -2.1 / -6.5 ps, at FF 41 endpoints from the north strip into the spine (open; top_route_10: +1.8 / -0.6 / -22.3 ps) | top_route_11 sign-off (parasitics, slack, clocks, electrical only) | d9d80ab |
+| Engine setup slack, SS | >= 0 ps | +4.7 ps (engine_route_6: +14.6 ps) | engine_route_7 sign-off | d9d80ab |
+| Engine hold slack, SS / FF | >= 0 ps | +11.5 ps / +3.1 ps | engine_route_7 sign-off | d9d80ab |
+| Top setup slack, SS | >= 0 ps | -5.1 ps, `st_valid[0]` into the enable of north port 0's skid gate, 5 endpoints (open; top_route_11: -25.6 ps, top_route_10: -28.2 ps, top_route_8: -139.1 ps) | top_route_12 sign-off without DRC, coverage and mutants | 5b0b12f |
+| Top hold slack, SS / TT / FF | >= 0 ps | met / met / -19.0 ps, at FF 31 endpoints of north port 0, `skid_data` into `out_data` (open; top_route_11: met / -2.1 / -6.5 ps, top_route_10: +1.8 / -0.6 / -22.3 ps) | top_route_12 sign-off without DRC, coverage and mutants | 5b0b12f |
 | Flat setup / hold across the hierarchy | >= 0 ps | setup -33.2 ps SS (into a north head-gate clone's enable); hold -8.0 / -9.5 / -33.2 ps at SS / TT / FF (open; make_signoff_2: -167.2 ps and -49.8 ps at FF) | top_route_10, `make final-timing` | 7700609 |
-| North stream ports, input delay | 500 ps | constrained; the ports' paths into the north clock gates miss setup by 28.2 ps (open) | top_route_10 sign-off | 7700609 |
+| North stream ports, input delay | 500 ps | constrained; the ports' paths into north port 0's skid-gate enables miss setup by 5.1 ps (open) | top_route_12 sign-off | 5b0b12f |
 | South candidate port, output delay | 450 ps | met, worst output path +26.4 ps | top_route_7 | 82f227a |
 | Stream beat to first candidate | <= 8 cycles | 6 cycles at the engine's ports | bench_1 | 480171a |
 | Match vector update | one cycle, beat to beat | by construction (no register inside the loop); the back-to-back and workload runs check every beat's candidates against the model | bench runs of make_signoff_2 | 82f227a |
@@ -80,11 +83,11 @@ OCV unless a corner is given.
 | Engine utilization | 53% | 54.85% routed (`make final-utilization`, within its 52.5% to 55.5% band) | engine_route_6 | 7700609 |
 | Top channels | <= 12 um | 13 channels, the widest 12.000 um (the spine) | top_route_10 (`make final-channels`) | 7700609 |
 | Clock skew within the engine | <= 80 ps | 51.9 / 38.8 / 35.4 ps at SS / TT / FF; port registers within 22.4 ps of the mean at SS | engine_route_6, `make final-skew-engine` | 7700609 |
-| Clock skew across the hierarchy | <= 100 ps | 147.8 / 122.8 / 112.1 ps at SS / TT / FF, from engine 7's earliest register to engine 1's latest (open; 189.0 ps SS in make_signoff_2) | top_route_10, `make final-skew-top` | 7700609 |
-| Top port registers from the mean | <= 50 ps (sign-off), 40 ps (own) | sign-off: 42.5 / 41.7 / 45.0 ps at SS / TT / FF, none over 50 (top_route_8: 54.5 ps); own check: 43.8 / 40.5 / 44.0 ps, over its 40 ps (open) | top_route_10 sign-off, `make final-skew-top` | 7700609 |
-| Clock slew at TT | <= 60 ps | engine 31.7 ps, none over (engine_route_3: 85.6 ps at 33 pins); top 45.6 ps, none over (top_route_8: 72 pins over, worst 157.6 ps) | engine_route_6 sign-off, top_route_10 sign-off | 7700609 |
-| Static IR drop, engine, virus load | <= 0.6% | 0.37% VDD, 0.40% VSS; 64-byte window 0.450% / 0.449% (`make final-ir-window`) | engine_route_6 sign-off | 7700609 |
-| Static IR drop, top, all engines at virus load | <= 1.8% | 0.97% VDD, 1.27% VSS | top_route_10 sign-off | 7700609 |
+| Clock skew across the hierarchy | <= 100 ps | 107.2 / 83.8 / 81.6 ps at SS / TT / FF, from a spine register to engine 3's latest (open at SS; top_route_11: 119.8 ps SS, top_route_10: 147.8 ps, make_signoff_2: 189.0 ps) | top_route_12, `make final-skew-top` | 5b0b12f |
+| Top port registers from the mean | <= 50 ps (sign-off), 40 ps (own) | sign-off: 37.0 / 37.7 / 51.2 ps at SS / TT / FF, 24 registers over 50 at FF (open; top_route_10: 45.0 ps at FF); own check: 35.7 / 36.6 / 50.2 ps (open at FF) | top_route_12 sign-off, `make final-skew-top` | 5b0b12f |
+| Clock slew at TT | <= 60 ps | engine 31.4 ps, none over (engine_route_3: 85.6 ps at 33 pins); top 46.4 ps, none over (top_route_8: 72 pins over, worst 157.6 ps) | engine_route_7 sign-off, top_route_12 sign-off | d9d80ab, 5b0b12f |
+| Static IR drop, engine, virus load | <= 0.6% | 0.37% VDD, 0.40% VSS (engine_route_7 sign-off); 64-byte window 0.450% / 0.449% (`make final-ir-window` on engine_route_6) | engine_route_7, engine_route_6 | d9d80ab, 7700609 |
+| Static IR drop, top, all engines at virus load | <= 1.8% | 0.97% VDD, 1.28% VSS | top_route_12 sign-off | 5b0b12f |
 | Static IR drop, assembled, 1.25 times the virus load | <= 3% | 1.215% VDD, 1.593% VSS | engine_route_6 and top_route_10 sign-off runs, `make final-ir-assembled` | 7700609 |
 | Throughput | >= 100 Gb/s an engine, 800 Gb/s in all | 102.4 Gb/s an engine, 819.2 Gb/s at the top | make_signoff_2 bench runs | 82f227a |
 | Cells | plan 27,000 an engine, 14,000 top | engine 24,929 routed (20,042 synthesized; engine_route_6), top 37,094 routed (top_route_10) | engine_route_6, top_route_10 | 7700609 |
@@ -97,12 +100,13 @@ derate) or on their abstract power are estimates. Sign-off counts each
 macro at its Liberty clock-pin energy plus the specification's SRAM
 figure, about 75 mW an engine against the specification's 24.8 mW, so the
 IR figures err on the safe side (`doc/power_grid.rst`). The check lines of
-the engine's sign-off run on engine_route_6 are in
+the engine's sign-off run on engine_route_7 are in
 `runs/signoff_pfe_engine.txt`, those of the top's last full run
-(make_signoff_2) in `runs/signoff_pfe_top.txt`, those of its run without
-DRC on top_route_10 in `runs/signoff_pfe_top_route_10.txt` and of its
-timing run on top_route_8 in `runs/signoff_pfe_top_route_8.txt`; the recorded
-figures are in `runs/signoff.csv`. Runs are described in [runs/](runs/runs.rst); the
+(make_signoff_2) in `runs/signoff_pfe_top.txt`, those of its runs without
+DRC on top_route_12 and top_route_10 in `runs/signoff_pfe_top_route_12.txt`
+and `runs/signoff_pfe_top_route_10.txt`, and of its timing run on
+top_route_8 in `runs/signoff_pfe_top_route_8.txt`; the recorded figures
+are in `runs/signoff.csv` (the engine's from engine_route_7). Runs are described in [runs/](runs/runs.rst); the
 static drop maps of each rail are `runs/ir_*_VDD.png` and
 `runs/ir_*_VSS.png` (`make ir-maps ir-maps-copy`): the engine's and its
 64-byte window's from engine_route_6, the top's and the assembled ones
@@ -126,40 +130,52 @@ March BIST on the final netlists, with the top's fault in one engine only
 (runs/bist_final_netlist_1.rst); scan stitched at both levels and shifted
 through every chain of both final netlists; both levels routed to GDS
 with DRC and LVS passing; the engine, signed off in engine_route_6
-(SIGNOFF PASS, and every own check of the engine passing on that run);
-the top's clocks (port registers within 45.0 ps of the mean, clock slew
-45.6 ps at TT), its static drop (0.97% / 1.27%) and the assembled drop at
-1.25 times (1.215% / 1.593%), all on top_route_10; the hand-off views of both levels with their manifest (`make
+(SIGNOFF PASS, and every own check of the engine passing on that run)
+and again in engine_route_7 (SIGNOFF PASS, recorded);
+the top's static drop (0.97% / 1.28% on top_route_12) and the assembled
+drop at 1.25 times (1.215% / 1.593% on top_route_10), and its clock slew
+(46.4 ps at TT on top_route_12); the hand-off views of both levels with their manifest (`make
 handoff`); the own checks of the final layouts, each shown failing on a
 planted fault.
 
 Open, each in `signoff/pending` with its figure and cause, except the
-top's global-route overflow, which no check of the project measures:
+top's global-route overflow and the last two items, which no check of the
+project measures:
 
-- The top's slack: setup -28.2 ps at SS, the port paths from `st_valid`
-  into the north head-gate clones' enables, whose budget counts from the
-  registers' late mean arrival (937 ps at SS) while the gate captures on
-  its early arrival, so the derate on that latency costs them about 90 ps;
-  hold -22.3 ps at FF, the spine registers into the west engines, after
-  the buffer ECO's full route moved the west engines' clock pins 33 ps
-  (top_route_10). The clock's latency comes from the tree's balancing to
-  the latest tap, gate and leaf, and from the engine feed, one of whose
-  nets out of the hub routes 218 um for a 64.6 um span around the router.
-- The top's data slew: 20 pins over 320 ps at SS in top_route_10 (worst
-  591.3 ps at the D input of a lockup latch at the end of a 167 um wire);
-  14 in top_route_8, 40 in top_route_7.
-- The top's global route keeps about 3,700 overflows (3,720 in top_route_10), 97% of them at the
+- The top's slack: setup -5.1 ps at SS, the port paths from `st_valid`
+  into the enables of north port 0's skid-gate clones, whose budget counts
+  from the registers' late mean arrival (937 ps at SS) while a gate
+  captures on its early arrival; hold -19.0 ps at FF on north port 0's
+  `skid_data` into `out_data`, whose launch and capture branches are
+  balanced at SS but stand 140 ps apart at FF, since the tree pads with
+  delay-buffer chains that scale with the corner more than its wire-
+  dominated branches do (top_route_12). The final clock ECO, which judges
+  at SS only, made this worse for north port 0 while it closed the head
+  gates' enables.
+- The top's clocks: port registers 51.2 ps from the mean at FF against
+  50 ps (the same north port 0 registers), after passing at 43.1 ps in
+  top_route_11.
+- The top's data slew: one pin at 328.5 ps at SS against 320 ps in
+  top_route_12 (19 pins in top_route_11, 20 in top_route_10).
+- The top's global route keeps about 3,700 overflows (3,720 in top_route_10, whose global route top_route_12 keeps), 97% of them at the
   router in the spine's centre where the eight ports' beats converge
-  (runs/top_grt_2.rst); the detailed route ends with no violation.
+  (runs/top_grt_2.rst); the detailed routes end with no violation.
 - The engine views read up to 143.4 ps more setup slack at the engine's
   scan inputs, and 53.4 ps more at two reset inputs, than flat timing of
-  the same netlists (`make handoff-check`, runs/handoff_2.rst).
-- The hierarchy skew (147.8 ps at SS against 100 ps, the west engines'
-  clock pins 76 to 96 ps after the east ones'), the top's port registers
-  in the own check (44.0 ps at FF against its 40 ps; sign-off's 50 ps is
-  met), and flat timing (setup -33.2 ps at SS into the north clock gates,
-  hold -33.2 ps at FF into the lockup latches and the west engines), all
-  on top_route_10 (`make final-skew-top final-timing`).
+  the same netlists (`make handoff-check`, runs/handoff_2.rst, on older
+  builds).
+- The hierarchy skew (107.2 ps at SS against 100 ps; TT and FF pass), the
+  top's port registers in the own check (50.2 ps at FF against its 40
+  ps), and flat timing (setup -30.2 ps at SS into the north clock gates,
+  where the flat run's port reference is an engine register; hold -19.0
+  ps at FF as in sign-off), all on top_route_12 (`make final-skew-top
+  final-timing`).
+- The engine's buffer ECO does not repeat exactly at a fixed thread
+  count (engine_route_7 against engine_route_6), so a rebuild from
+  committed files gives an equally routed but different engine.
+- The top in the build folder was built on engine_route_6's views and is
+  signed off against engine_route_7's; DRC, coverage, mutants and the own
+  checks other than skew and flat timing were not run on top_route_12.
 
 ## Release 1.0
 
@@ -213,7 +229,7 @@ mode) with a manifest into `build/handoff`, and `make handoff-check`
 compares the top timed on the engine's views with flat timing. Other
 targets: `make bench`, `make mutants`, `make cases`, `make engine-views`,
 `make top-synth top-floorplan top-place top-cts top-route top-eco-clock top-eco-route top-eco
-top-final top-ir-grid`, and `make final-checks final-ir-window
+top-eco-final-clock top-eco-final top-final top-ir-grid`, and `make final-checks final-ir-window
 final-ir-assembled ir-maps` on the final layouts and their sign-off runs.
 Each stage is redone when the content of its inputs changes. Results go
 to `build/`, which is never committed.
