@@ -108,7 +108,9 @@ ps at TT, clock slew 46.4 ps at TT). The run ends in SIGNOFF FAIL with 23
 checks passing (failed: clocks; open: slack, electrical); IR reads 0.97%
 VDD and 1.28% VSS, and levels passes on engine_route_7's recorded run.
 The check lines are in ``runs/signoff_pfe_top_route_12.txt``. The DRC run
-had not ended when these records were committed.
+(``--only lock,drc -j 5``) ended in 4,026 seconds with ``PASS  drc  3 of 3
+items passed`` (583 of the die's 2,912 windows, as the tool draws them;
+462,126 markers in 16 rules that stock blocks break too, not judged).
 
 Own checks
 ----------
