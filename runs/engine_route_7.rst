@@ -53,4 +53,17 @@ from before the run) were put back into the views folder, so the top's
 timing, in the flow and in its sign-off runs, uses engine_route_6's
 views, while the engine layout in the build folder, and so the GDS that
 the top's final stage merges, is engine_route_7's. Both have the same
-abstract. engine_route_7's own views are not in the build folder.
+abstract.
+
+After the top's final stage (top_route_12) had run, engine_route_7's
+views went back into the views folder, and the engine was signed off
+again with ``signoff run signoff/pfe_engine.toml --record -j 4 --out
+build/signoff/pfe_engine`` (from the checkout at commit 5b0b12f)::
+
+   SIGNOFF PASS pfe_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the same figures as above (``runs/signoff_pfe_engine.txt``,
+``runs/signoff.csv``). The top's sign-off of top_route_12 times the
+engines by these views and reads this run for its levels check, so the
+sign-off judges the engine that the GDS holds; the top's stages in the
+build folder stand on engine_route_6's views, and ``make`` redoes them.

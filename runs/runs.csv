@@ -42,5 +42,5 @@ top_route_9,buffer ECO (stopped; no final),-97.1 (clock ECO; extracted),,-22.8 (
 engine_route_6,signoff (SIGNOFF PASS),+14.6 (signoff SS),0,+3.1 (FF; signoff),0,0,3482,7700609
 top_route_10,sign-off without DRC and the function checks (slack and electrical open),-28.2 (signoff SS),-156 (final report),-22.3 (FF; signoff),3720,0,5276,7700609
 top_route_11,sign-off for slack clocks and electrical only (open),-25.6 (signoff SS),-137 (final report),-6.5 (FF; signoff),3720,0,,d9d80ab (from the buffer ECO on top_route_10)
-engine_route_7,signoff without --record (SIGNOFF PASS),+4.7 (signoff SS),0,+3.1 (FF; signoff),0,0,3482,d9d80ab (from the buffer ECO on engine_route_6)
-top_route_12,sign-off without DRC coverage and mutants (slack electrical open; clocks fail at FF),-5.1 (signoff SS),-27 (final report),-19.0 (FF; signoff),,0 (ECO routes),5390,5b0b12f (final ECO stages on top_route_11)
+engine_route_7,signoff (SIGNOFF PASS; recorded),+4.7 (signoff SS),0,+3.1 (FF; signoff),0,0,3482,d9d80ab (from the buffer ECO on engine_route_6)
+top_route_12,sign-off without DRC coverage and mutants (slack electrical open; clocks fail at FF),-5.1 (signoff SS),-27 (final report),-19.0 (FF; signoff),3720 (top_route_10's global route),0,5390,5b0b12f (final ECO stages on top_route_11)

@@ -116,8 +116,8 @@ Records
   (from -22.3), setup -25.6 ps.
 - `engine_route_7 <engine_route_7.rst>`_: engine_route_6 again from its
   buffer ECO after the script's edit; the full route did not repeat
-  (setup +4.7 ps against +14.6 ps), SIGNOFF PASS without record; the top
-  stays on engine_route_6's views.
+  (setup +4.7 ps against +14.6 ps), SIGNOFF PASS, recorded; the top's
+  flow stayed on engine_route_6's views, its sign-off uses engine_route_7's.
 - `top_route_12 <top_route_12.rst>`_: top_route_11 through the final ECO
   stages; engine pins within 32.8 ps, setup -5.1 ps, one slew pin,
   hierarchy spread 107.2 ps at SS (TT and FF pass), hold -19.0 ps and

@@ -74,7 +74,7 @@ OCV unless a corner is given.
 | Engine hold slack, SS / FF | >= 0 ps | +11.5 ps / +3.1 ps | engine_route_7 sign-off | d9d80ab |
 | Top setup slack, SS | >= 0 ps | -5.1 ps, `st_valid[0]` into the enable of north port 0's skid gate, 5 endpoints (open; top_route_11: -25.6 ps, top_route_10: -28.2 ps, top_route_8: -139.1 ps) | top_route_12 sign-off without DRC, coverage and mutants | 5b0b12f |
 | Top hold slack, SS / TT / FF | >= 0 ps | met / met / -19.0 ps, at FF 31 endpoints of north port 0, `skid_data` into `out_data` (open; top_route_11: met / -2.1 / -6.5 ps, top_route_10: +1.8 / -0.6 / -22.3 ps) | top_route_12 sign-off without DRC, coverage and mutants | 5b0b12f |
-| Flat setup / hold across the hierarchy | >= 0 ps | setup -33.2 ps SS (into a north head-gate clone's enable); hold -8.0 / -9.5 / -33.2 ps at SS / TT / FF (open; make_signoff_2: -167.2 ps and -49.8 ps at FF) | top_route_10, `make final-timing` | 7700609 |
+| Flat setup / hold across the hierarchy | >= 0 ps | setup -30.2 ps SS, 111 endpoints (north clock-gate enables; the flat run's port reference is an engine register, 25 ps later than sign-off's); hold met / met / -19.0 ps at SS / TT / FF (open; top_route_10: setup -33.2 ps, hold -33.2 ps at FF; make_signoff_2: -167.2 ps and -49.8 ps) | top_route_12, `make final-timing` | 5b0b12f |
 | North stream ports, input delay | 500 ps | constrained; the ports' paths into north port 0's skid-gate enables miss setup by 5.1 ps (open) | top_route_12 sign-off | 5b0b12f |
 | South candidate port, output delay | 450 ps | met, worst output path +26.4 ps | top_route_7 | 82f227a |
 | Stream beat to first candidate | <= 8 cycles | 6 cycles at the engine's ports | bench_1 | 480171a |
@@ -90,7 +90,7 @@ OCV unless a corner is given.
 | Static IR drop, top, all engines at virus load | <= 1.8% | 0.97% VDD, 1.28% VSS | top_route_12 sign-off | 5b0b12f |
 | Static IR drop, assembled, 1.25 times the virus load | <= 3% | 1.215% VDD, 1.593% VSS | engine_route_6 and top_route_10 sign-off runs, `make final-ir-assembled` | 7700609 |
 | Throughput | >= 100 Gb/s an engine, 800 Gb/s in all | 102.4 Gb/s an engine, 819.2 Gb/s at the top | make_signoff_2 bench runs | 82f227a |
-| Cells | plan 27,000 an engine, 14,000 top | engine 24,929 routed (20,042 synthesized; engine_route_6), top 37,094 routed (top_route_10) | engine_route_6, top_route_10 | 7700609 |
+| Cells | plan 27,000 an engine, 14,000 top | engine 24,929 routed (20,042 synthesized; engine_route_7 as engine_route_6), top 38,586 routed (top_route_12; 37,094 in top_route_10) | engine_route_7, top_route_12 | d9d80ab, 5b0b12f |
 | Macros as placed | 136 | 136 (17 in each of the 8 engines) | top_route_7 | 82f227a |
 | Die area | engine <= 30,425 um2, top <= 295,760 um2 | 30,423 um2 and 288,797 um2 | make_signoff_2 | 82f227a |
 | Coverage, line / branch | >= 90% | engine 99.4% / 98.6%, top 100% / 99.5%; mutants caught: engine 30 of 30, top 30 of 30 (control 19 of 20) | make_signoff_2 | 82f227a |
