@@ -190,9 +190,10 @@ $(TOP_BUILD)/eco.odb: $(TOP_STAMPS)/eco.hash
 
 # Final ECO on the routed database, read at SS, TT and FF on the extracted
 # wires: first the clock (the engines' clock pins together, early register
-# groups and clock gates whose enable misses setup delayed), routed and
-# extracted again; then setup sizing, slew splits and hold buffers. Each
-# step routes only the nets of the cells that it changed.
+# groups and clock gates whose enable misses setup delayed, by RVT delay
+# buffers or more stages, as far as the port window at FF allows), routed
+# and extracted again; then setup sizing, enable and slew splits and hold
+# buffers. Each step routes every net again but the clock nets it left alone.
 ECO_FINAL_ENV = ECO_WORK=$(abspath $(TOP_BUILD)/eco_final) ECO_SDC=$(abspath constraints/pfe_top.sdc) \
   ECO_SLOW_LIBS="$(abspath $(ENGINE_LIB))" ECO_TYPICAL_LIBS="$(abspath $(ENGINE_TYPICAL_LIB))" \
   ECO_FAST_LIBS="$(abspath $(ENGINE_FAST_LIB))"

@@ -67,3 +67,18 @@ with the same figures as above (``runs/signoff_pfe_engine.txt``,
 engines by these views and reads this run for its levels check, so the
 sign-off judges the engine that the GDS holds; the top's stages in the
 build folder stand on engine_route_6's views, and ``make`` redoes them.
+
+Own checks
+----------
+
+Run in a later session on the same build folder and the recorded sign-off
+run above: ``make final-skew-engine final-utilization final-m6-bands
+final-reset-engine final-vt-engine final-scan-engine FINAL_CPUS=8-13
+FINAL_THREADS=3`` (checkout at commit 2ab4690)::
+
+   CLOCK SKEW PASS: pfe_engine at SS, TT, FF in func, shift within 80 ps of spread and 40 ps at the ports
+   UTILIZATION PASS: 54.85% of the core, within 52.5% to 55.5% (target 53%)
+   M6 BANDS PASS: 11 bands free in 6_final.odb and pfe_engine.lef
+   RESET XCHECK PASS: pfe_engine has known control outputs in all 32 cycles after a 4-cycle reset in the netlist final.v
+   VT SHARE PASS: SLVT is 9.0% of 24929 cells in 6_final.odb, at most 28%
+   SCAN SHIFT PASS: 8 chains of 492, 493, 493, 493, 492, 493, 493, 493 flops in pfe_engine

@@ -1,15 +1,20 @@
 # Final ECO of the top on the routed database
 
 # The last misses of the routed top, read on its extracted wires at SS, TT
-# and FF, each mended at its cause, with only the nets of new, moved or
-# resized cells routed again:
+# and FF, each mended at its cause; only new, moved or resized cells move,
+# and every net but the clock nets that a step left alone is routed again
+# in detail along the kept guides:
 #  - clock: the engines' clock pins are brought together with delay buffers
 #    in front of the early ones, and a top clock gate or leaf buffer whose
-#    registers stand early, or whose enable misses setup, gets delay buffers
-#    in front of its clock input;
-#  - setup: cells on the missing paths are sized;
-#  - slew: a buffer halfway along each net with a pin over the limit;
-#  - hold: a buffer beside each pin that misses, at all three corners.
+#    registers stand early, or whose enable misses setup, is delayed, first
+#    by making the LVT delay buffers of the tree in front of it RVT, then by
+#    delay buffers, judged at SS with its port registers kept within the
+#    port window at FF;
+#  - setup: cells on the missing paths are sized, and an enable net that
+#    reaches its clock gates with a slow, wire-made edge is split;
+#  - slew: a buffer halfway along each net with a pin near the limit;
+#  - hold: buffers on each path that misses, at all three corners, at the
+#    last cell input along it whose paths keep setup.
 # Why each step exists is said where it is done. ECO_STEP is extract (a
 # session of its own, as extraction drops the router's patches, writing
 # ECO_SPEF), clock (the clock moves, routed) or fix (setup, slew and hold on
@@ -29,8 +34,14 @@ set slew_master BUFx8_ASAP7_75t_L
 proc setting {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
-# Delay of one BUFx4 stage at SS, as in the tree's balancing (ps)
+# Delay of one BUFx4 stage at SS, as in the tree's balancing, and at FF,
+# as read on the tree's delay chains in top_route_12's sign-off (13.3 to
+# 15.0 ps); in front of an engine's clock pin a stage took 27 ps at SS in
+# top_route_12 (three stages moved engine 3 from 620.7 to 702.0 ps, less
+# the 6 ps that every engine pin moved in the route) (ps)
 set stage_delay [setting ECO_STAGE_DELAY 24.0]
+set stage_delay_fast [setting ECO_STAGE_DELAY_FAST 14.0]
+set engine_stage_delay [setting ECO_ENGINE_STAGE_DELAY 27.0]
 # Setup margin of the sizing and of the clock moves, hold target (ps)
 set setup_margin [setting ECO_SETUP_MARGIN 10.0]
 set hold_target [setting ECO_HOLD_MARGIN 12.0]
@@ -41,6 +52,13 @@ set hold_target [setting ECO_HOLD_MARGIN 12.0]
 # top_route_11 (238.6 to 294.6 ps behind the pin, flat 253.4 to 305.3 ps)
 set window [setting ECO_CLOCK_WINDOW 80.0]
 set port_window [setting ECO_PORT_WINDOW 32.0]
+# The port registers' distance from the top's mean at FF that a move may
+# reach, against the skew check's 40 ps: in top_route_12 the clock step,
+# judged at SS only, put two stages in front of north port 0's head gates,
+# which moved their out_data registers to 51.2 ps after the mean at FF
+# (sign-off's clocks check fails over 50 ps), since their branch runs on
+# long wires, whose delay shrinks less than a cell's from SS to FF
+set port_window_fast [setting ECO_PORT_WINDOW_FAST 38.0]
 set slew_limit [setting ECO_SLEW_LIMIT 320.0]
 
 set corners {slow SS typical TT fast FF}
@@ -158,9 +176,12 @@ if {$step eq "clock"} {
   # hub's first west spine net routes 218 um for a 64.6 um span around the
   # router; with each engine's own 57 ps between its earliest and latest
   # register, that spread the registers across the hierarchy over 100 ps.
-  # An engine more than three quarters of a stage before the latest gets
-  # delay buffers in front of its clock pin. Everything is measured before
-  # the first edit, since the edited nets lose their extracted wires.
+  # An engine gets as many whole stages in front of its clock pin as fit
+  # before the latest pin, so that no engine ends up later than the latest
+  # (in top_route_12, three stages for 67.6 ps, counted at 24 ps, put
+  # engines 3 and 7 13.8 ps after the latest and spread the hierarchy's
+  # registers over 107.2 ps at SS). Everything is measured before the first
+  # edit, since the edited nets lose their extracted wires.
   source flow/pfe_top/clock_procs.tcl
   set paths [engine_tree_paths]
   set engines {}
@@ -189,9 +210,9 @@ if {$step eq "clock"} {
   set engine_times {}
   foreach engine $engines {
     lassign $engine name arrival inst
-    set count [expr {$balance ? int(floor(($latest - $arrival) / $stage_delay + 0.25)) : 0}]
+    set count [expr {$balance ? int(floor(($latest - $arrival) / $engine_stage_delay)) : 0}]
     dict set engine_counts $name $count
-    set arrival [expr {$arrival + $count * $stage_delay}]
+    set arrival [expr {$arrival + $count * $engine_stage_delay}]
     lappend engine_times [expr {$arrival + [dict get $paths slow min] / (1 - $view_derate)}] \
       [expr {$arrival + [dict get $paths slow max] / (1 + $view_derate)}]
   }
@@ -214,10 +235,22 @@ if {$step eq "clock"} {
   # into its registers keep the margin.
   lassign [::clock_arrival::measure clk] clock_name register_pins means
   set top_mean [expr {[dict get $means slow] * 1e12}]
+  set top_mean_fast [expr {[dict get $means fast] * 1e12}]
+  # Port registers as the skew checks find them: the registers that the
+  # data inputs reach or that reach an output, through enabled arcs. The
+  # stage report's own search stops eight cells from the port, and so
+  # missed north port 0's out_data registers behind the buffer ECO's hold
+  # buffers, which the clocks check read at 51.2 ps from the mean at FF.
   set port_set [dict create]
-  foreach name [top_port_registers] {
-    dict set port_set $name 1
+  set inputs [lmap port [all_inputs -no_clocks] {expr {[get_full_name $port] eq "scan_en" ? [continue] : $port}}]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] \
+      [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled]] {
+    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    dict set port_set [[$iterm getInst] getName] 1
   }
+  puts "eco_final: [dict size $port_set] port registers"
   set groups [dict create]
   set top_times {}
   dict for {pin corners} $register_pins {
@@ -227,19 +260,20 @@ if {$step eq "clock"} {
       continue
     }
     set time [expr {[dict get $corners slow] * 1e12}]
+    set time_fast [expr {[dict get $corners fast] * 1e12}]
     lappend top_times $time
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL"} {
       continue
     }
     set port [dict exists $port_set [[$iterm getInst] getName]]
-    dict lappend groups [[$driver getInst] getName] [list $time $port [$iterm getInst]]
+    dict lappend groups [[$driver getInst] getName] [list $time $port [$iterm getInst] $time_fast]
   }
   set window_end [tcl::mathfunc::max {*}$engine_times {*}$top_times]
   set window_start [expr {$window_end - $window}]
-  puts [format "eco_final: registers at SS: engines %.1f to %.1f ps after the engine step, top %.1f to %.1f ps (mean %.1f ps); window %.1f to %.1f ps" \
+  puts [format "eco_final: registers at SS: engines %.1f to %.1f ps after the engine step, top %.1f to %.1f ps (mean %.1f ps); window %.1f to %.1f ps; top mean at FF %.1f ps" \
     [tcl::mathfunc::min {*}$engine_times] [tcl::mathfunc::max {*}$engine_times] [tcl::mathfunc::min {*}$top_times] \
-    [tcl::mathfunc::max {*}$top_times] $top_mean $window_start $window_end]
+    [tcl::mathfunc::max {*}$top_times] $top_mean $window_start $window_end $top_mean_fast]
 
   # The worst setup slack of the paths that a group's registers launch
   # (side out) or capture (side in), in ps
@@ -262,6 +296,36 @@ if {$step eq "clock"} {
     return $worst
   }
 
+  # Delay by flavour: the LVT delay buffers of the tree's chain in front of
+  # a group, each driving only the next one, become RVT ones, which need no
+  # new cell or wire. A BUFx4 at about 0.6 fF and 10 ps of input slew takes
+  # 27.7 ps at SS and 16.8 ps at FF in LVT, 35.2 and 19.5 ps in RVT: 7.5 ps
+  # more at SS for 2.7 ps more at FF, where a further LVT stage adds 14 ps
+  # at FF for its 24 ps at SS. A group that is early at SS but late at FF,
+  # such as north port 0's head gates (901.6 ps against the top's mean of
+  # 934.9 ps at SS in top_route_11, 24.8 ps after the mean at FF), can so
+  # move at SS without leaving the port window at FF.
+  set swap_delay [setting ECO_SWAP_DELAY 7.5]
+  set swap_delay_fast [setting ECO_SWAP_DELAY_FAST 2.7]
+  set swap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  proc delay_chain_in_front {iterm} {
+    set chain {}
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[[$inst getMaster] getName] ne $::stage_master} {
+        break
+      }
+      lappend chain $inst
+      set net [[$inst findITerm A] getNet]
+    }
+    return $chain
+  }
+  set swaps [dict create]
   set delays [dict create]
   set cuts [dict create]
   dict for {driver_name members} $groups {
@@ -279,11 +343,16 @@ if {$step eq "clock"} {
     set last [tcl::mathfunc::max {*}$times]
     set need [expr {$window_start - $first}]
     set excess -1e9
+    # Room at FF for the port registers, later (up) and earlier (down)
+    set up_fast 1e9
+    set down_fast 1e9
     foreach member $members {
-      lassign $member time port
+      lassign $member time port inst time_fast
       if {$port} {
         set need [expr {max($need, $top_mean - $port_window - $time)}]
         set excess [expr {max($excess, $time - $top_mean - $port_window)}]
+        set up_fast [expr {min($up_fast, $top_mean_fast + $port_window_fast - $time_fast)}]
+        set down_fast [expr {min($down_fast, $time_fast - $top_mean_fast + $port_window_fast)}]
       }
     }
     set reason "early"
@@ -296,18 +365,32 @@ if {$step eq "clock"} {
     }
     if {$need > 0.25 * $stage_delay} {
       set room [expr {min($window_end - $last, ([group_slack $members out] - $setup_margin) / 1.05)}]
-      set count [expr {min(int(ceil($need / $stage_delay)), int(floor($room / $stage_delay)))}]
-      if {$count < 1} {
-        puts [format "eco_final: %s (%d registers %.1f to %.1f ps, %s) needs %.1f ps, has room for %.1f ps: kept" \
-          $driver_name [llength $members] $first $last $reason $need $room]
+      set chain [delay_chain_in_front $input]
+      set swapped [expr {max(0, min([llength $chain], int(ceil($need / $swap_delay)), int(floor($room / $swap_delay)),
+        int(floor($up_fast / $swap_delay_fast))))}]
+      set rest [expr {$need - $swapped * $swap_delay}]
+      set count 0
+      if {$rest > 0.25 * $stage_delay} {
+        set count [expr {max(0, min(int(ceil($rest / $stage_delay)), int(floor(($room - $swapped * $swap_delay) / $stage_delay)),
+          int(floor(($up_fast - $swapped * $swap_delay_fast) / $stage_delay_fast))))}]
+      }
+      if {$count < 1 && $swapped < 1} {
+        puts [format "eco_final: %s (%d registers %.1f to %.1f ps, %s) needs %.1f ps, has room for %.1f ps at SS, %.1f ps at FF: kept" \
+          $driver_name [llength $members] $first $last $reason $need $room $up_fast]
         continue
       }
-      dict set delays $driver_name [list $input $count]
-      puts [format "eco_final: %s (%d registers %.1f to %.1f ps, %s) needs %.1f ps: %d buffers in front" \
-        $driver_name [llength $members] $first $last $reason $need $count]
+      if {$swapped > 0} {
+        dict set swaps $driver_name [lrange $chain 0 [expr {$swapped - 1}]]
+      }
+      if {$count > 0} {
+        dict set delays $driver_name [list $input $count]
+      }
+      puts [format "eco_final: %s (%d registers %.1f to %.1f ps, %s) needs %.1f ps, has %.1f ps at FF: %d of %d delay buffers to RVT, %d buffers in front" \
+        $driver_name [llength $members] $first $last $reason $need $up_fast $swapped [llength $chain] $count]
     } elseif {$excess > 0.25 * $stage_delay} {
       set room [expr {min($first - $window_start, ([group_slack $members in] - $setup_margin) / 1.05)}]
-      set count [expr {min(max(1, int(round($excess / $stage_delay))), int(floor($room / $stage_delay)))}]
+      set count [expr {min(max(1, int(round($excess / $stage_delay))), int(floor($room / $stage_delay)),
+        int(floor($down_fast / $stage_delay_fast)))}]
       if {$count < 1} {
         puts [format "eco_final: %s (%d registers %.1f to %.1f ps, late) %.1f ps over, has room for %.1f ps: kept" \
           $driver_name [llength $members] $first $last $excess $room]
@@ -335,6 +418,13 @@ if {$step eq "clock"} {
     lassign $entry input count
     delay_pin $input $count pin clkfinal
   }
+  set swapped_total 0
+  dict for {driver_name chain} $swaps {
+    foreach inst $chain {
+      $inst swapMaster $swap_master
+      incr swapped_total
+    }
+  }
   set removed 0
   dict for {driver_name entry} $cuts {
     lassign $entry input count
@@ -346,11 +436,54 @@ if {$step eq "clock"} {
     incr removed $taken
     puts [format "eco_final: %s late, %d of %d delay buffers taken out in front" $driver_name $taken $count]
   }
-  puts "eco_final: $clock_added clock buffers added in front of [llength [lmap {name count} $engine_counts {expr {$count > 0 ? $name : [continue]}}]] engines and [dict size $delays] register groups, $removed taken out"
+  puts "eco_final: $clock_added clock buffers added in front of [llength [lmap {name count} $engine_counts {expr {$count > 0 ? $name : [continue]}}]] engines and [dict size $delays] register groups, $removed taken out, $swapped_total delay buffers made RVT in front of [dict size $swaps] groups"
   report_state "after the clock step (new nets unextracted)"
 }
 
 if {$step eq "fix"} {
+  # Clock-gate enables that miss setup, read before any edit
+  # In top_route_11 the north head gates' enables missed setup at SS by up
+  # to 26.5 ps. Their last net, from a BUFx12f wire buffer to three or four
+  # gate clones beside their registers, reached the ENA pins with a slew of
+  # 117 ps, at which the ICGx4's setup time is 58 ps against about 40 ps at
+  # 20 ps of slew; in top_route_12 the skid gate of port 0 missed by 5.1 ps
+  # on a net alike (134 ps of slew). The clock step can move the gates only
+  # as far as the FF corner allows their registers, so each such net is
+  # split halfway in front of the gates that miss, as for slew below. The
+  # gates within ECO_GATE_MARGIN (20 ps) count, since the route of every
+  # net at the end of the step moved these paths by up to 10 ps.
+  set gate_margin [setting ECO_GATE_MARGIN 20.0]
+  # Only a slow enable is split, and only where the wire made it slow: under
+  # about 80 ps of slew the gate's setup time gains less than the buffer
+  # costs (44 ps at 40 ps of slew, 55 ps at 80 ps, in the ICGx4's SS table
+  # at a 10 to 20 ps clock slew), and behind a weak driver the buffer takes
+  # the driver's slow edge (a trial split on top_route_12 behind an AND3x1
+  # with 190.8 ps at its output took 53.6 ps and turned +19.7 ps into -9.0
+  # ps on g_pair[1]'s skid gate). The enable's slew must exceed the
+  # driver's by ECO_GATE_WIRE_SLEW.
+  set gate_slew [setting ECO_GATE_SLEW 80.0]
+  set gate_wire_slew [setting ECO_GATE_WIRE_SLEW 40.0]
+  set enable_nets [dict create]
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $gate_margin] {
+    set pin [get_property $path_end endpoint]
+    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    if {![string match ICG* [[[$iterm getInst] getMaster] getName]] || [[$iterm getMTerm] getName] ne "ENA"
+        || [get_property $pin slew_max] < $gate_slew} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [get_property $pin slew_max] - [get_property $driver slew_max] < $gate_wire_slew} {
+      continue
+    }
+    dict lappend enable_nets [get_full_name $net] $pin
+    puts [format "eco_final: enable %s setup slack %.1f ps at SS, slew %.1f ps" [get_full_name $pin] \
+      [get_property $path_end slack] [get_property $pin slew_max]]
+  }
+
   # Setup: size cells on the missing paths
   # The resizer needs the platform's wire resistance; it sizes and swaps only,
   # as rebuffering stops on the top's routed database (RSZ-0074).
@@ -383,13 +516,59 @@ if {$step eq "fix"} {
   # the loads' centre, where the long wire stays in front of it. Here the
   # buffer stands halfway between the driver and the centre of the loads
   # beyond the middle one, so that each half carries half the wire.
+  # A buffer halfway between the driver and the centre of the given loads,
+  # or of the loads beyond the middle one
+  proc split_net {net prefix {chosen {}}} {
+    global dbu slew_master
+    set dnet [sta::sta_to_db_net $net]
+    set driver [$dnet getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    lassign [$driver getAvgXY] found x0 y0
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $pin]
+    }
+    if {![llength $loads]} {
+      return 0
+    }
+    if {[llength $chosen]} {
+      set names [lmap pin $chosen {get_full_name $pin}]
+      set far [lmap load $loads {expr {[get_full_name [lindex $load 3]] in $names ? $load : [continue]}}]
+    } else {
+      set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    }
+    if {![llength $far]} {
+      return 0
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far])}]
+    set x [expr {($x + $x0) / 2.0 / $dbu}]
+    set y [expr {($y + $y0) / 2.0 / $dbu}]
+    set buffer_name "${prefix}_[incr ::split_added]"
+    set new [insert_buffer -buffer_cell $slew_master -net $net -load_pins [lmap load $far {lindex $load 3}] \
+      -location [list $x $y] -buffer_name $buffer_name -net_name "${buffer_name}_net"]
+    note_changed [sta::sta_to_db_inst $new]
+    note_changed [$driver getInst]
+    puts [format "eco_final: %s split, %d of %d loads behind a buffer at %.1f, %.1f um" [get_full_name $net] \
+      [llength $far] [llength $loads] $x $y]
+    return 1
+  }
+  set split_added 0
+
+  # The driver's pin counts as well as the loads', and the search starts at
+  # 90% of the limit: top_route_12's sign-off read one driver at 328.5 ps
+  # (g_port[5].u_spine/u_buffer/_1074_/Y) on a net that this step had not
+  # split at 95%.
   set slow_nets [dict create]
   foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin direction] ne "input"} {
+    if {[get_property $pin direction] ni {input output}} {
       continue
     }
     set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= 0.95 * $slew_limit} {
+    if {$slew eq "" || $slew <= 0.9 * $slew_limit} {
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
@@ -400,92 +579,139 @@ if {$step eq "fix"} {
   }
   set slew_added 0
   dict for {name net} $slow_nets {
-    set dnet [sta::sta_to_db_net $net]
-    set driver [$dnet getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    lassign [$driver getAvgXY] found x0 y0
-    set loads {}
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $pin]
-    }
-    if {![llength $loads]} {
-      continue
-    }
-    set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
-    set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far])}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far])}]
-    set x [expr {($x + $x0) / 2.0 / $dbu}]
-    set y [expr {($y + $y0) / 2.0 / $dbu}]
-    set buffer_name "eco_slew_final_$slew_added"
-    set new [insert_buffer -buffer_cell $slew_master -net $net -load_pins [lmap load $far {lindex $load 3}] \
-      -location [list $x $y] -buffer_name $buffer_name -net_name "${buffer_name}_net"]
-    note_changed [sta::sta_to_db_inst $new]
-    note_changed [$driver getInst]
-    puts [format "eco_final: %s split, %d of %d loads behind a buffer at %.1f, %.1f um" $name [llength $far] [llength $loads] $x $y]
-    incr slew_added
+    incr slew_added [split_net $net eco_slew_final]
   }
   puts "eco_final: $slew_added slew buffers"
+  set enable_added 0
+  dict for {name pins} $enable_nets {
+    if {![dict exists $slow_nets $name]} {
+      incr enable_added [split_net [get_nets $name] eco_enable_final $pins]
+    }
+  }
+  puts "eco_final: $enable_added enable buffers"
 
-  # Hold: a buffer beside each pin that misses, at any corner
+  # Hold: buffers on each path that misses, at any corner, where its setup
+  # allows
   # top_route_11's sign-off missed hold at FF (41 endpoints, north out_data
   # into the spine's skid_data) and at TT (7, ports into the north skid_data),
   # a corner that the buffer ECO did not read. The target (ECO_HOLD_MARGIN,
   # 12 ps) covers the route of every net that follows: in top_route_11 that
-  # route turned the buffer ECO's -2.8 ps at FF into -15.3 ps. A pin without
-  # 40 ps of setup slack at SS keeps its path, since a BUFx2 costs it 25 to
-  # 35 ps there (the first fix step, with 20 ps, left setup at -8.9 ps on
-  # north out_data pins); a port keeps its own.
+  # route turned the buffer ECO's -2.8 ps at FF into -15.3 ps.
   # An engine's input pin gets ECO_ENGINE_HOLD_MARGIN more: on top_route_11
   # the engine's view read hold at FF 11 to 12 ps better than flat timing
   # of the engine's netlist on the spine's paths into the west engines
   # (u_engine_0/st_data[31]: +1.4 ps on the view, -9.7 ps flat).
+  # A BUFx2 costs a path 25 to 35 ps of setup at SS (the first fix step,
+  # with 20 ps of setup allowed, left -8.9 ps on north out_data pins). In
+  # top_route_12 this step put each buffer at the endpoint and left the 39
+  # endpoints under 40 ps of setup alone: north out_data, whose D pin also
+  # ends the port paths from st_data, kept -23.0 ps at FF on the paths from
+  # skid_data, which had setup to spare before they join the port paths.
+  # So each missing path is walked back from its endpoint to the last
+  # cell input whose paths keep the setup margin with the buffers in front
+  # (ECO_HOLD_BUFFER_SETUP, 30 ps of SS setup each), and gets as many
+  # buffers there as its miss needs at its corner (a BUFx2 beside its load:
+  # 12 ps at FF, 16 ps at TT, 28 ps at SS), up to four a round.
   set engine_margin [setting ECO_ENGINE_HOLD_MARGIN 15.0]
+  set buffer_cost [setting ECO_HOLD_BUFFER_SETUP 30.0]
+  set buffer_delay {fast 12.0 typical 16.0 slow 28.0}
   set hold_added 0
   set hold_rounds [setting ECO_HOLD_ROUNDS 4]
   for {set round 0} {$round < $hold_rounds} {incr round} {
-    set pins {}
+    set wanted [dict create]
+    set seen [dict create]
+    set missing 0
+    set skipped 0
+    # The paths first, as lists of their pins: a pin's slack read below
+    # updates the timing, which leaves the path ends found before it stale
+    # (OpenSTA stopped on an assertion in the first run of this step)
+    set ends {}
     foreach corner {fast typical slow} {
       foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 \
           -endpoint_path_count 1 -slack_max [expr {$hold_target + $engine_margin}]] {
-        set pin [get_property $path_end endpoint]
-        set on_engine [expr {![catch {sta::sta_to_db_pin $pin} iterm] && $iterm ne "NULL" && $iterm ne "" \
-          && [[[$iterm getInst] getMaster] isBlock]}]
-        if {$on_engine || [get_property $path_end slack] < $hold_target} {
-          lappend pins $pin
+        lappend ends [list $corner [get_property $path_end endpoint] [get_property $path_end slack] \
+          [lmap point [get_property $path_end points] {get_property $point pin}]]
+      }
+    }
+    foreach end $ends {
+      lassign $end corner endpoint slack path_pins
+      set on_engine [expr {![catch {sta::sta_to_db_pin $endpoint} iterm] && $iterm ne "NULL" && $iterm ne "" \
+        && [[[$iterm getInst] getMaster] isBlock]}]
+      set target [expr {$on_engine ? $hold_target + $engine_margin : $hold_target}]
+      set deficit [expr {$target - $slack}]
+      set endpoint_name [get_full_name $endpoint]
+      if {$deficit <= 0 || [dict exists $seen $endpoint_name]} {
+        continue
+      }
+      dict set seen $endpoint_name 1
+      incr missing
+      set need [expr {min(4, int(ceil($deficit / [dict get $buffer_delay $corner])))}]
+      set chosen ""
+      set count 0
+      # The cell inputs of the path from its endpoint back, the startpoint
+      # left out
+      set inputs {}
+      foreach pin [lreverse [lrange $path_pins 1 end]] {
+        if {[get_property $pin direction] eq "input"
+            && ![catch {sta::sta_to_db_pin $pin} iterm] && $iterm ne "NULL" && $iterm ne ""} {
+          lappend inputs $pin
         }
       }
+      foreach pin $inputs {
+        set setup [get_property $pin slack_max]
+        if {$setup eq "" || $setup > 1e6} {
+          set room $need
+        } else {
+          set room [expr {min($need, int(floor(($setup - $setup_margin) / $buffer_cost)))}]
+        }
+        if {$room > $count} {
+          set chosen $pin
+          set count $room
+        }
+        if {$count == $need} {
+          break
+        }
+      }
+      if {$count < 1} {
+        incr skipped
+        continue
+      }
+      set name [get_full_name $chosen]
+      if {![dict exists $wanted $name] || [lindex [dict get $wanted $name] 1] < $count} {
+        dict set wanted $name [list $chosen $count]
+      }
     }
-    set pins [lsort -unique $pins]
-    if {![llength $pins]} {
+    if {!$missing} {
       break
     }
-    set skipped 0
-    foreach pin $pins {
-      if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || $iterm eq ""} {
-        incr skipped
-        continue
+    set round_added 0
+    dict for {name entry} $wanted {
+      lassign $entry pin count
+      for {set step 0} {$step < $count} {incr step} {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set buffer_name "eco_hold_final_$hold_added"
+        set new [insert_buffer -buffer_cell $hold_master -net [get_nets -of_objects $pin] -load_pins $pin \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name $buffer_name -net_name "${buffer_name}_net"]
+        note_changed [sta::sta_to_db_inst $new]
+        incr hold_added
+        incr round_added
       }
-      set setup [get_property $pin slack_max]
-      if {$setup ne "" && $setup < 40.0} {
-        incr skipped
-        continue
-      }
-      lassign [$iterm getAvgXY] found x y
-      set buffer_name "eco_hold_final_$hold_added"
-      set new [insert_buffer -buffer_cell $hold_master -net [get_nets -of_objects $pin] -load_pins $pin \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name $buffer_name -net_name "${buffer_name}_net"]
-      note_changed [sta::sta_to_db_inst $new]
-      incr hold_added
     }
-    report_state "hold round $round, [expr {[llength $pins] - $skipped}] buffers, $skipped pins skipped"
+    report_state "hold round $round, $missing endpoints under target, $round_added buffers at [dict size $wanted] pins, $skipped endpoints without setup room"
+    if {!$round_added} {
+      break
+    }
   }
   puts "eco_final: $hold_added hold buffers"
   report_state "after the edits (new nets unextracted)"
 
+}
+
+# ECO_DRY_RUN stops here, for a look at the step's choices without the route
+if {[setting ECO_DRY_RUN 0]} {
+  puts "eco_final: dry run, nothing written"
+  exit
 }
 
 # Legalize: new cells, and cells that were sized, move; the rest stay
