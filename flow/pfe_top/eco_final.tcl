@@ -10,8 +10,7 @@
 #    by making the LVT delay buffers of the tree in front of it RVT, then by
 #    delay buffers, judged at SS with its port registers kept within the
 #    port window at FF;
-#  - setup: cells on the missing paths are sized, and an enable net that
-#    reaches its clock gates with a slow, wire-made edge is split;
+#  - setup: cells on the missing paths are sized;
 #  - slew: a buffer halfway along each net with a pin near the limit;
 #  - hold: buffers on each path that misses, at all three corners, at the
 #    last cell input along it whose paths keep setup.
@@ -441,49 +440,6 @@ if {$step eq "clock"} {
 }
 
 if {$step eq "fix"} {
-  # Clock-gate enables that miss setup, read before any edit
-  # In top_route_11 the north head gates' enables missed setup at SS by up
-  # to 26.5 ps. Their last net, from a BUFx12f wire buffer to three or four
-  # gate clones beside their registers, reached the ENA pins with a slew of
-  # 117 ps, at which the ICGx4's setup time is 58 ps against about 40 ps at
-  # 20 ps of slew; in top_route_12 the skid gate of port 0 missed by 5.1 ps
-  # on a net alike (134 ps of slew). The clock step can move the gates only
-  # as far as the FF corner allows their registers, so each such net is
-  # split halfway in front of the gates that miss, as for slew below. The
-  # gates within ECO_GATE_MARGIN (20 ps) count, since the route of every
-  # net at the end of the step moved these paths by up to 10 ps.
-  set gate_margin [setting ECO_GATE_MARGIN 20.0]
-  # Only a slow enable is split, and only where the wire made it slow: under
-  # about 80 ps of slew the gate's setup time gains less than the buffer
-  # costs (44 ps at 40 ps of slew, 55 ps at 80 ps, in the ICGx4's SS table
-  # at a 10 to 20 ps clock slew), and behind a weak driver the buffer takes
-  # the driver's slow edge (a trial split on top_route_12 behind an AND3x1
-  # with 190.8 ps at its output took 53.6 ps and turned +19.7 ps into -9.0
-  # ps on g_pair[1]'s skid gate). The enable's slew must exceed the
-  # driver's by ECO_GATE_WIRE_SLEW.
-  set gate_slew [setting ECO_GATE_SLEW 80.0]
-  set gate_wire_slew [setting ECO_GATE_WIRE_SLEW 40.0]
-  set enable_nets [dict create]
-  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 \
-      -slack_max $gate_margin] {
-    set pin [get_property $path_end endpoint]
-    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || $iterm eq ""} {
-      continue
-    }
-    if {![string match ICG* [[[$iterm getInst] getMaster] getName]] || [[$iterm getMTerm] getName] ne "ENA"
-        || [get_property $pin slew_max] < $gate_slew} {
-      continue
-    }
-    set net [get_nets -of_objects $pin]
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1 || [get_property $pin slew_max] - [get_property $driver slew_max] < $gate_wire_slew} {
-      continue
-    }
-    dict lappend enable_nets [get_full_name $net] $pin
-    puts [format "eco_final: enable %s setup slack %.1f ps at SS, slew %.1f ps" [get_full_name $pin] \
-      [get_property $path_end slack] [get_property $pin slew_max]]
-  }
-
   # Setup: size cells on the missing paths
   # The resizer needs the platform's wire resistance; it sizes and swaps only,
   # as rebuffering stops on the top's routed database (RSZ-0074).
@@ -516,9 +472,14 @@ if {$step eq "fix"} {
   # the loads' centre, where the long wire stays in front of it. Here the
   # buffer stands halfway between the driver and the centre of the loads
   # beyond the middle one, so that each half carries half the wire.
-  # A buffer halfway between the driver and the centre of the given loads,
-  # or of the loads beyond the middle one
-  proc split_net {net prefix {chosen {}}} {
+  # A buffer halfway between the driver and the centre of the loads beyond
+  # the middle one
+  # Clock-gate enables are not split so: in this step's first run on
+  # top_route_11's clock step, four enable nets were split halfway in front
+  # of the gates within 20 ps of setup, and g_port[2].u_north's head gate
+  # went from +5.3 ps to -38.0 ps at SS after the route (the buffer ended
+  # 95 ps behind its driver), with the port's out_data paths at -52.0 ps.
+  proc split_net {net prefix} {
     global dbu slew_master
     set dnet [sta::sta_to_db_net $net]
     set driver [$dnet getFirstOutput]
@@ -534,15 +495,7 @@ if {$step eq "fix"} {
     if {![llength $loads]} {
       return 0
     }
-    if {[llength $chosen]} {
-      set names [lmap pin $chosen {get_full_name $pin}]
-      set far [lmap load $loads {expr {[get_full_name [lindex $load 3]] in $names ? $load : [continue]}}]
-    } else {
-      set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
-    }
-    if {![llength $far]} {
-      return 0
-    }
+    set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
     set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far])}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far])}]
     set x [expr {($x + $x0) / 2.0 / $dbu}]
@@ -582,13 +535,6 @@ if {$step eq "fix"} {
     incr slew_added [split_net $net eco_slew_final]
   }
   puts "eco_final: $slew_added slew buffers"
-  set enable_added 0
-  dict for {name pins} $enable_nets {
-    if {![dict exists $slow_nets $name]} {
-      incr enable_added [split_net [get_nets $name] eco_enable_final $pins]
-    }
-  }
-  puts "eco_final: $enable_added enable buffers"
 
   # Hold: buffers on each path that misses, at any corner, where its setup
   # allows
