@@ -36,19 +36,21 @@ TOP_LOGS = $(TOP_BUILD)/orfs/logs/asap7/pfe_top/base
 TOP_ORFS_LAYOUT = $(TOP_ORFS) DESIGN_CONFIG=$(abspath flow/pfe_top/layout.mk) DONT_USE_CELLS="$(TOP_DONT_USE)" \
   ENGINE_FAST_LIB=$(abspath $(ENGINE_FAST_LIB)) ENGINE_GDS=$(abspath $(ENGINE_GDS))
 
-# Inputs of each stage, hashed by content
+# Inputs of each stage, hashed by content; placement (timing-driven, with
+# its repair) and the global route's repair read the engine's views too
 TOP_INPUTS.synth = $(sort $(wildcard rtl/top/*.sv rtl/common/*.sv)) constraints/pfe_top.sdc \
   flow/pfe_top/config.mk $(ENGINE_LEF) $(ENGINE_LIB) $(TOP_NETLIST)
 TOP_INPUTS.floorplan = $(TOP_BUILD)/synth.v flow/pfe_top/floorplan.py flow/pfe_top/pdn.tcl flow/pfe_top/bumps.tcl \
   flow/common/scan_swap.tcl flow/pfe_top/config.mk constraints/pfe_top.sdc $(ENGINE_LEF) $(ENGINE_LIB)
 TOP_INPUTS.place = $(TOP_BUILD)/floorplan.odb flow/pfe_top/config.mk constraints/pfe_top.sdc flow/pfe_top/scan_stitch.tcl \
-  flow/common/connect_supplies.tcl
+  flow/common/connect_supplies.tcl $(ENGINE_LIB)
 TOP_INPUTS.ir-grid = $(TOP_BUILD)/floorplan.odb flow/pfe_top/ir_grid.tcl flow/pfe_top/ir_map.py scripts/ir_map.py
 TOP_INPUTS.picture = $(TOP_BUILD)/placed.odb flow/pfe_top/picture.py
 TOP_INPUTS.cts = $(TOP_BUILD)/placed.odb flow/pfe_top/config.mk flow/pfe_top/layout.mk constraints/pfe_top.sdc \
   $(addprefix flow/pfe_top/,parasitics.tcl clock_procs.tcl cts_pre.tcl cts_post.tcl scan_order.tcl stage_report.tcl) \
   $(ENGINE_LIB) $(ENGINE_FAST_LIB)
-TOP_INPUTS.route = $(TOP_BUILD)/cts.odb flow/pfe_top/global_route_prepare.tcl flow/pfe_top/global_route_report.tcl
+TOP_INPUTS.route = $(TOP_BUILD)/cts.odb flow/pfe_top/global_route_prepare.tcl flow/pfe_top/global_route_report.tcl \
+  $(ENGINE_LIB) $(ENGINE_FAST_LIB)
 TOP_INPUTS.eco-clock = $(TOP_BUILD)/routed.odb flow/pfe_top/eco_clock.tcl flow/pfe_top/stage_report.tcl \
   flow/pfe_top/clock_procs.tcl constraints/pfe_top.sdc $(ENGINE_LIB) $(ENGINE_FAST_LIB)
 TOP_INPUTS.eco-route = $(TOP_BUILD)/eco_clock.odb flow/common/eco_route.tcl constraints/pfe_top.sdc $(ENGINE_LIB) $(ENGINE_FAST_LIB)

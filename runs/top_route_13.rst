@@ -1,0 +1,99 @@
+top_route_13
+============
+
+top_route_11's routed database (its flavour swaps' output, built on
+engine_route_6's views) taken through the final ECO stages as changed in
+commits ec65654 and dae7834 (``flow/pfe_top/eco_final.tcl``), in a copy of
+the build folder (``/var/cache/top13``, outside the checkout) while the
+build folder itself was rebuilt on engine_route_7's views (top_route_14).
+The stages ran by ``make -o <input> TOP_BUILD=<copy> <stage> TOP_CORES=7``,
+one stage at a time, since the input stages' stamps hash engine_route_6's
+views and ``make`` would otherwise have redone the top from synthesis.
+Every final stage timed the engines by engine_route_7's views.
+
+What changed in the final stages, and why
+-----------------------------------------
+
+top_route_12's clock step judged at SS alone. It put two ``BUFx4``
+stages in front of north port 0's head gates (for their enables'
+setup), which moved their ``out_data`` registers to 51.2 ps after the
+mean at FF (sign-off's clocks check fails over 50 ps) and made
+``skid_data`` into ``out_data`` miss hold at FF by 19 ps; the fix step
+then left those endpoints, since it buffered only at the endpoint, where
+the port paths from ``st_data`` have no setup to spare. The changes:
+
+- Engines get whole stages of 27 ps (a stage's delay at an engine pin in
+  top_route_12) that stay under the latest pin: two each for engines 2,
+  3, 6 and 7, where top_route_12 gave 3 and 7 three and so made them the
+  latest.
+- Port registers are found as the skew checks find them (through enabled
+  arcs, 2,666 of them); the stage report's own search stopped eight
+  cells from the port and missed north port 0's ``out_data`` behind the
+  buffer ECO's hold buffers.
+- A move keeps the group's port registers within 38 ps of the mean at FF.
+- A group is delayed first by making the LVT delay buffers of its own
+  chain RVT (7.5 ps more at SS for 2.7 ps more at FF, with no new cell or
+  wire), then by stages.
+- The fix step walks each hold path back from its endpoint to the last
+  cell input whose paths keep 10 ps of setup with the buffers in front,
+  and puts there as many buffers as the miss needs at its corner.
+- Slew splits start at 90% of the limit and count drivers' pins too.
+
+Clock step
+----------
+
+On top_route_11's extracted wires::
+
+   eco_final: routed setup / hold (ps) slow -26.4 / -0.6, typical 0.0 / -2.6, fast 0.0 / -6.5; 19 pins over the slew limit
+   eco_final: registers at SS: engines 913.1 to 983.1 ps after the engine step, top 892.2 to 978.0 ps (mean 934.9 ps); window 903.1 to 983.1 ps; top mean at FF 567.2 ps
+   eco_final: g_port\[0\].u_north/u_buffer/u_head_gate/u_cell (12 registers 901.6 to 902.2 ps, enable setup -25.3 ps) needs 37.2 ps, has 13.2 ps at FF: 4 of 7 delay buffers to RVT, 0 buffers in front
+   eco_final: 11 clock buffers added in front of 4 engines and 3 register groups, 3 taken out, 41 delay buffers made RVT in front of 19 groups
+
+On the step's own extracted wires (the fix step's first line), setup at
+SS was -4.8 ps and north port 0's head-gate enables +1.5 and +2.1 ps
+(from -25.3 and -24.8 ps). The step's detailed route ended without a
+violation.
+
+The clock step's run read its script while it was being edited (OpenROAD
+reads a script command by command): the commands it ran were the
+committed clock step's, as its messages show, and it wrote its database
+before it stopped on a line of the edited file's comment. The stage's
+make target therefore failed after writing; the fix stage took its output
+with ``-o``.
+
+Fix step, first run (enable splits, since removed)
+--------------------------------------------------
+
+The first fix run also split the nets of clock-gate enables within 20 ps
+of setup whose wire slowed their edge (four nets)::
+
+   top_report: final timing (ps) setup_slow -52.0, tns_slow -353.1, hold_slow 8.2, hold_tns_slow 0.0, setup_fast 0.0, tns_fast 0.0, hold_fast 5.6, hold_tns_fast 0.0
+
+Hold was met at SS and FF, but g_port[2].u_north's head gate went from
++5.3 ps to -38.0 ps at SS, and that port's ``out_data`` paths to -52.0
+ps: the split buffer stood 95 ps behind its driver. A dry run of the
+step on top_route_12's clock-step output had read -39.0 ps on the same
+gate before any route, which was taken for an artefact of unextracted
+nets; it was not. Commit dae7834 removed the enable splits.
+
+Fix step, second run
+--------------------
+
+The same clock-stage output, through the fix step of commit dae7834 and
+the final stage (``top-final top-routed-picture``, two threads)::
+
+   eco_final: hold round 0, 1211 endpoints under target, 1576 buffers at 1210 pins, 1 endpoints without setup room setup / hold (ps) slow -11.9 / 13.9, typical 0.0 / 12.6, fast 0.0 / -9.1; 1 pins over the slew limit
+   eco_final: hold round 1, 73 endpoints under target, 61 buffers at 59 pins, 14 endpoints without setup room setup / hold (ps) slow -11.9 / 13.9, typical 0.0 / 12.6, fast 0.0 / 6.3; 1 pins over the slew limit
+   eco_final: 1638 hold buffers
+   top_report: final timing (ps) setup_slow -50.9, tns_slow -115.2, hold_slow 10.5, hold_tns_slow 0.0, setup_fast 0.0, tns_fast 0.0, hold_fast 4.6, hold_tns_fast 0.0
+   top_report: final clock slow engine pins (ps) 0 675.5, 1 691.3, 2 683.1, 3 675.4, 4 675.4, 5 691.1, 6 681.3, 7 675.6, tree path 226.6 to 309.6, middle +13.1 ps from the top's mean
+   top_report: final clock fast mean 568.0 ps, spread 145.1 ps (457.4 to 602.5), port registers 2087, worst +31.0 ps at g_port[4].u_north/u_buffer/skid_data[9]$_DFF_P_
+
+Hold is met at SS and FF. Setup misses at SS on ``g_port[2].u_north``
+``out_data[140]`` (-50.9 ps) and ``out_data[133]`` (-38.5 ps), on the
+enables of north port 0's skid-gate clones (-7.9 to -4.6 ps), on
+``g_port[1].u_north`` ``out_data[11]`` (-3.8 ps) and on the enable of
+g_port[2].u_north's head gate (-2.9 ps). The two ``out_data`` misses are
+the over-buffering for hold that top_route_14 traces (runs/top_route_14.rst).
+top_route_13 was not signed off: top_route_14, made by ``make`` in the
+build folder on the same scripts, was, and reads better (three misses).

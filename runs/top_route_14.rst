@@ -1,0 +1,97 @@
+top_route_14
+============
+
+The top in the build folder, made again by ``make`` on engine_route_7's
+views: ``make top-eco TOP_CORES=8`` (13:55 to 15:45), then ``make
+top-final top-routed-picture TOP_CORES=8`` (15:46 to 18:08), both pinned
+to cores 0 to 7, from the checkout at commit 2ab4690 for the first and
+ec65654 / dae7834 for the second (the fix stage hashed and ran the
+script of dae7834, the clock stage that of ec65654; the two differ only
+in the fix step).
+
+What make redid
+---------------
+
+Synthesis and the floorplan ran again and gave the same files, so the
+placement was kept; the clock tree ran again and gave the same database,
+so the global and detailed route were kept (top_route_11's). The stages
+from the clock ECO on ran again on engine_route_7's views. The placement
+and route stages do not hash the engine's timing views, though placement
+and the global route's repair read them: they stand on engine_route_6's
+views (see "Stage hashes" below).
+
+Clock, buffer and flavour ECOs::
+
+   eco_clock: 38 buffers added, 1 taken out
+   eco_route: 0 clock buffers, 293 hold buffers, 13 slew buffers
+   eco: after ECO setup -33.3 ps (slow), hold -1.4 ps (fast), 3.2 ps (slow)
+
+Final clock stage
+-----------------
+
+::
+
+   eco_final: routed setup / hold (ps) slow -27.2 / -1.1, typical 0.0 / -3.3, fast 0.0 / -3.7; 17 pins over the slew limit
+   eco_final: registers at SS: engines 908.9 to 977.7 ps after the engine step, top 892.1 to 979.1 ps (mean 934.9 ps); window 899.1 to 979.1 ps; top mean at FF 567.2 ps
+   eco_final: g_port\[0\].u_north/u_buffer/u_head_gate/u_cell (12 registers 900.8 to 901.4 ps, enable setup -27.2 ps) needs 39.2 ps, has 13.9 ps at FF: 5 of 7 delay buffers to RVT, 0 buffers in front
+   eco_final: 10 clock buffers added in front of 4 engines and 2 register groups, 3 taken out, 48 delay buffers made RVT in front of 16 groups
+
+Engines 2, 3, 6 and 7 took two stages each. On the step's own extracted
+wires setup at SS was -5.5 ps, hold at FF -13.9 ps.
+
+Final fix stage
+---------------
+
+::
+
+   eco_final: setup repair changed 3 cells
+   eco_final: 63 slew buffers
+   eco_final: hold round 0, 1096 endpoints under target, 1336 buffers at 1096 pins, 0 endpoints without setup room setup / hold (ps) slow 0.0 / 14.9, typical 0.0 / 12.7, fast 0.0 / -8.7; 0 pins over the slew limit
+   eco_final: hold round 1, 74 endpoints under target, 73 buffers at 71 pins, 3 endpoints without setup room setup / hold (ps) slow 0.0 / 14.9, typical 0.0 / 12.7, fast 0.0 / 8.4; 0 pins over the slew limit
+   eco_final: 1409 hold buffers
+
+The detailed route of every net but 6,329 unchanged clock nets ended
+without a violation after 13 iterations.
+
+Final report::
+
+   top_report: final timing (ps) setup_slow -51.8, tns_slow -59.1, hold_slow 13.3, hold_tns_slow 0.0, setup_fast 0.0, tns_fast 0.0, hold_fast 6.1, hold_tns_fast 0.0
+   top_report: final clock slow engine pins (ps) 0 664.2, 1 676.8, 2 685.2, 3 676.5, 4 664.1, 5 676.5, 6 683.4, 7 676.7, tree path 226.6 to 309.6, middle +7.7 ps from the top's mean
+   top_report: final clock fast mean 567.6 ps, spread 146.7 ps (455.5 to 602.2), port registers 2093, worst +31.9 ps at g_port[4].u_north/u_buffer/skid_data[9]$_DFF_P_
+   top_report: final 38580 cells, cell area 5391 um2, utilization 86.7%
+
+The engines' clock pins stand within 21.1 ps at SS (664.1 to 685.2 ps;
+32.8 ps in top_route_12). Hold is met at every corner. Three endpoints
+miss setup at SS: ``g_port[2].u_north`` ``out_data[140]`` at -51.8 ps,
+``u_router`` ``broadcast_fields[82]`` at -3.9 ps and ``g_port[3].u_north``
+``out_data[48]`` at -3.4 ps.
+
+Why out_data[140] misses by 52 ps
+---------------------------------
+
+Its path runs from ``st_slot[23]`` through an ``OA21x2`` whose output
+wire to the D pin takes about 95 ps. The fix step's first hold round put
+a ``BUFx2`` at the D pin, so behind that wire (130.6 ps with the wire);
+the second round read the pin's setup on the new nets, which carry no
+wires until they are routed and extracted, saw the wire's 95 ps as room,
+and put two more buffers there (31.7 and 28.7 ps). A flat ``sta`` read of
+the final database (``report_checks`` at SS, probe script outside the
+repository) shows the path.
+The fix: a pin's room is read once, in the first round, on the extracted
+wires, and each buffer takes its share of the room of every pin along the
+path; later rounds give no room to pins first seen there (commit after
+this record; its dry run is below).
+
+Sign-off
+--------
+
+(filled in when the run ends)
+
+Stage hashes
+------------
+
+The placement and route stages hash neither the engine's Liberty views
+nor the fast view, though placement (timing-driven global placement and
+its repair) and the global route's repair read them. Commit (after this
+record) adds them, so ``make`` will redo the top from placement on
+engine_route_7's views.
