@@ -77,10 +77,23 @@ wires until they are routed and extracted, saw the wire's 95 ps as room,
 and put two more buffers there (31.7 and 28.7 ps). A flat ``sta`` read of
 the final database (``report_checks`` at SS, probe script outside the
 repository) shows the path.
-The fix: a pin's room is read once, in the first round, on the extracted
-wires, and each buffer takes its share of the room of every pin along the
-path; later rounds give no room to pins first seen there (commit after
-this record; its dry run is below).
+The fix (the commit after this record): a pin's room is read once, in
+the first round, on the extracted wires, and each buffer takes its share
+of the room of every pin along the path; later rounds give no room to
+pins first seen there, and the first round counts a buffer at 10 ps at FF
+(12 before) so as to place nearly all of them at once. It was dry-run
+only (``ECO_DRY_RUN=1``, on this build's clock-stage output, no route)::
+
+   eco_final: hold round 0, 1096 endpoints under target, 1425 buffers at 1096 pins, 0 endpoints without setup room setup / hold (ps) slow 0.0 / 14.9, typical 0.0 / 12.7, fast 0.0 / -8.7; 0 pins over the slew limit
+   eco_final: hold round 1, 61 endpoints under target, 14 buffers at 10 pins, 51 endpoints without setup room setup / hold (ps) slow 0.0 / 14.9, typical 0.0 / 12.7, fast 0.0 / -2.8; 0 pins over the slew limit
+
+So it leaves hold at FF about -3 ps before the route (the step's figures
+read about 2 ps better than the final report in this run) at endpoints
+whose setup has no room for another buffer, where this run met hold and
+broke setup at one of them. Neither closes both; a hold buffer of lower
+SS-to-FF delay ratio (SLVT: 23.5 against 15.3 ps for a BUFx4 at a small
+load, RVT 35.2 against 19.5 ps) would cost such paths less setup per ps
+of hold, and is not tried yet.
 
 Sign-off
 --------

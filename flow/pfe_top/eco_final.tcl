@@ -556,13 +556,42 @@ if {$step eq "fix"} {
   # So each missing path is walked back from its endpoint to the last
   # cell input whose paths keep the setup margin with the buffers in front
   # (ECO_HOLD_BUFFER_SETUP, 30 ps of SS setup each), and gets as many
-  # buffers there as its miss needs at its corner (a BUFx2 beside its load:
-  # 12 ps at FF, 16 ps at TT, 28 ps at SS), up to four a round.
+  # buffers there as its miss needs at its corner, up to four a round, a
+  # BUFx2 beside its load counted at 10 ps at FF, 14 ps at TT and 25 ps at
+  # SS: since only the first round reads the room on extracted wires (see
+  # below), it aims to place them all (at 12, 16 and 28 ps, top_route_14's
+  # first round left 74 endpoints under the target; a dry run at these
+  # figures left 61).
   set engine_margin [setting ECO_ENGINE_HOLD_MARGIN 15.0]
   set buffer_cost [setting ECO_HOLD_BUFFER_SETUP 30.0]
-  set buffer_delay {fast 12.0 typical 16.0 slow 28.0}
+  set buffer_delay {fast 10.0 typical 14.0 slow 25.0}
   set hold_added 0
   set hold_rounds [setting ECO_HOLD_ROUNDS 4]
+  # Each pin's room is read once, in the first round, on the extracted
+  # wires, and each buffer placed for an endpoint takes its share of the
+  # room of every pin along that endpoint's path. Later rounds read the
+  # timing of edited nets without their wires: in top_route_14 the first
+  # round put a buffer at g_port[2].u_north's out_data[140] behind the
+  # 95 ps wire from its OA21, the second round read the pin's setup without
+  # that wire and put two more there, and sign-off read -51.9 ps at SS.
+  # A pin first seen after the first round has no room.
+  set room_left [dict create]
+  proc pin_room {pin round} {
+    global room_left setup_margin buffer_cost
+    set pin_name [get_full_name $pin]
+    if {![dict exists $room_left $pin_name]} {
+      set setup [get_property $pin slack_max]
+      if {$round > 0} {
+        set initial 0
+      } elseif {$setup eq "" || $setup > 1e6} {
+        set initial 4
+      } else {
+        set initial [expr {max(0, int(floor(($setup - $setup_margin) / $buffer_cost)))}]
+      }
+      dict set room_left $pin_name $initial
+    }
+    return [dict get $room_left $pin_name]
+  }
   for {set round 0} {$round < $hold_rounds} {incr round} {
     set wanted [dict create]
     set seen [dict create]
@@ -604,12 +633,7 @@ if {$step eq "fix"} {
         }
       }
       foreach pin $inputs {
-        set setup [get_property $pin slack_max]
-        if {$setup eq "" || $setup > 1e6} {
-          set room $need
-        } else {
-          set room [expr {min($need, int(floor(($setup - $setup_margin) / $buffer_cost)))}]
-        }
+        set room [expr {min($need, [pin_room $pin $round])}]
         if {$room > $count} {
           set chosen $pin
           set count $room
@@ -625,6 +649,9 @@ if {$step eq "fix"} {
       set name [get_full_name $chosen]
       if {![dict exists $wanted $name] || [lindex [dict get $wanted $name] 1] < $count} {
         dict set wanted $name [list $chosen $count]
+      }
+      foreach pin $inputs {
+        dict set room_left [get_full_name $pin] [expr {max(0, [pin_room $pin $round] - $count)}]
       }
     }
     if {!$missing} {
