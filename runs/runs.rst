@@ -122,3 +122,13 @@ Records
   stages; engine pins within 32.8 ps, setup -5.1 ps, one slew pin,
   hierarchy spread 107.2 ps at SS (TT and FF pass), hold -19.0 ps and
   port skew 51.2 ps at FF from corner-dependent skew.
+- `top_route_13 <top_route_13.rst>`_: top_route_11 through the final ECO
+  stages with the FF port window and RVT delay buffers, in a copy of the
+  build folder; a first fix run that split clock-gate enables read -52.0
+  ps, the second -50.9 ps at one over-buffered endpoint; hold met; not
+  signed off.
+- `top_route_14 <top_route_14.rst>`_: the build folder's top made again by
+  make on engine_route_7's views from the clock ECO, through the same
+  stages; hold met at every corner, clocks pass, setup -51.9 ps at one
+  endpoint over-buffered for hold, two slew pins at 322.6 ps; recorded
+  sign-off run.

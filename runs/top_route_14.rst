@@ -98,7 +98,29 @@ of hold, and is not tried yet.
 Sign-off
 --------
 
-(filled in when the run ends)
+``signoff run signoff/pfe_top.toml --record -j 11 --out
+build/signoff/pfe_top`` (cores 0 to 10, 18:11 to 19:10), from the
+checkout at commit dae7834 with engine_route_7's views and recorded run;
+the checkout moved on to later commits during the run (records, pending
+rows and the fix step's script, which the run does not read)::
+
+   fail setup/func/SS: -0.051945 ns (at least 0), st_slot[23] to g_port[2].u_north/u_buffer/out_data[140]$_DFF_P_/D; 3 of 14483 endpoints miss, by 0.0594 ns in all
+   fail slew/func/SS: 2 pins over; worst g_port[5].u_spine/_391_/A2 0.3226 ns (at most 0.32), u_router/_1155_/A2 0.3225 ns (at most 0.32)
+   FAIL  clocks       10 of 11 items passed, 822 s
+           fail pending/*: nothing fails under the pending row pfe_top:clocks: remove the row
+   PASS  ir           2 of 2 items passed, 1200 s
+   PASS  mutants      2 of 2 items passed, 1688 s
+   PASS  drc          3 of 3 items passed, 3093 s
+   SIGNOFF FAIL pfe_top (not signed off): 26 passed; failed: clocks; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Hold: +13.3 / +13.8 / +6.5 ps at SS / TT / FF in both modes. The clocks
+check's own items all pass (the port registers stand within 50 ps of the
+mean at every corner); it fails only because the pending row that held
+top_route_12's miss found nothing to hold, and the row is removed. IR
+reads 0.97% VDD and 1.28% VSS; DRC ran on 583 of the die's 2,912 windows
+as the tool draws them. The run wrote its 15 figures to
+``runs/signoff.csv``; its check lines are in ``runs/signoff_pfe_top.txt``.
+The top's own checks were not run on this build.
 
 Stage hashes
 ------------

@@ -9,7 +9,7 @@ the streams, broadcasts configuration packets and merges the candidates
 into one port. Each engine holds 16 `fakeram_256x64` banks and one
 `fakeram_256x128` context macro, 136 macros in all.
 
-![Routed top (top_route_12), eight engines around the spine, top logic in the strips and channels](runs/top_routed.png)
+![Routed top (top_route_14), eight engines around the spine, top logic in the strips and channels](runs/top_routed.png)
 
 The design is **not signed off** as a whole: the engine is, the top is
 not.
@@ -27,26 +27,32 @@ not.
   +4.7 ps at SS, hold +3.1 ps at FF, static drop within the 0.6% share.
   It is the engine in the build folder and the one the top's sign-off
   run times and merges.
-- The top is not signed off. top_route_12 is top_route_11 taken through
-  the new final ECO stages (commits f9eb64b and 5b0b12f): a clock stage
-  that brings the engines' clock pins together and delays early register
-  groups and clock gates whose enables miss setup, and a fix stage for
-  setup, slew and hold at SS, TT and FF (runs/top_route_12.rst). Its
-  flow timed the engines by engine_route_6's views; its sign-off run,
-  without DRC and without coverage and mutants, times them by
-  engine_route_7's views: SIGNOFF FAIL with 23 checks passing, IR, LVS,
-  levels, equivalence, gate-level simulation and the bench among them.
-  Open: slack (setup -5.1 ps at SS at 5 clock-gate enables of north port
-  0, from -25.6 ps; hold -19.0 ps at FF at 31 endpoints of north port 0,
-  from -6.5 ps; TT hold now met), electrical (one pin at 328.5 ps against
-  320 ps, from 19 pins) and clocks (port registers 51.2 ps from the mean
-  at FF against 50 ps; it passed at 43.1 ps in top_route_11). The clock
-  stage judges at SS only, and the tree's delay-buffer padding scales
-  differently to FF from its wire-dominated branches, which is the cause
-  of the hold and FF port-skew misses. Its DRC run, apart, passes (583 of
-  the die's 2,912 windows, as the tool draws them). The top's stages in the build folder were built
-  on engine_route_6's views, so `make` redoes the top from synthesis on
-  engine_route_7's.
+- The top is not signed off. top_route_14 is the top in the build folder,
+  made again by `make` on engine_route_7's views from the clock ECO on
+  (synthesis, floorplan and clock tree gave the same files, so
+  top_route_11's placement and route were kept), through the final ECO
+  stages of commits ec65654 and dae7834 (runs/top_route_14.rst). The final
+  clock stage now keeps port registers within the port window at FF and
+  delays a clock gate first by making the LVT delay buffers of its own
+  chain RVT; the fix stage walks each hold path back to where setup has
+  room. Its recorded sign-off run (`signoff run signoff/pfe_top.toml
+  --record`, from the checkout at commit dae7834) ends in SIGNOFF FAIL
+  with 26 checks passing (failed: clocks; open: slack, electrical). Hold
+  is met at SS, TT and FF (+13.3 / +13.8 / +6.5 ps; -19.0 ps at FF in
+  top_route_12), the clocks check's items pass (it fails only on the stale
+  pending row that expected its miss, now removed), and IR (0.97% VDD /
+  1.28% VSS), LVS, DRC (583 of the die's 2,912 windows, as the tool draws
+  them), coverage, mutants, equivalence, gate-level simulation and the
+  bench pass. Open: setup at SS at three endpoints (-51.9 ps at north port
+  2's `out_data[140]`, where the fix step's second hold round
+  over-buffered a pin whose wire it could not see; -3.9 and -3.4 ps at two
+  others) and two pins 2.6 ps over the 320 ps slew limit at SS. The fix
+  step now reads each pin's setup room once on extracted wires (commit
+  ec45508, dry run only, not yet routed). top_route_13, the same stages on
+  top_route_11's own build in a copy of the build folder, read -50.9 ps at
+  the same endpoint (runs/top_route_13.rst). The placement and route
+  stages now hash the engine's views, which they read, so `make` redoes
+  the top from placement.
 
 The last full run of `make signoff` is make_signoff_2, in a clean checkout
 of commit 82f227a (engine_route_2, top_route_7): 16 of its 21 steps passed
@@ -61,10 +67,10 @@ its reason.
 ## Targets and results
 
 Figures come from the run and commit that each row names: engine rows
-from engine_route_7's sign-off run or engine_route_6's sign-off run and
-own checks (the engine's own checks were not run on engine_route_7), top
-rows from top_route_12's sign-off run and own checks where they measured
-them, then top_route_10's, and otherwise from make_signoff_2 on the
+from engine_route_7's sign-off run and own checks (or engine_route_6's),
+top rows from top_route_14's recorded sign-off run, then from
+top_route_12's sign-off run and own checks where no later run measured
+them (the top's own checks were not run on top_route_14), then top_route_10's, and otherwise from make_signoff_2 on the
 builds of commit 82f227a. Times are at SS (0.63 V, 100 C) with 5%
 OCV unless a corner is given.
 
@@ -72,28 +78,28 @@ OCV unless a corner is given.
 |---|---|---|---|---|
 | Engine setup slack, SS | >= 0 ps | +4.7 ps (engine_route_6: +14.6 ps) | engine_route_7 sign-off | d9d80ab |
 | Engine hold slack, SS / FF | >= 0 ps | +11.5 ps / +3.1 ps | engine_route_7 sign-off | d9d80ab |
-| Top setup slack, SS | >= 0 ps | -5.1 ps, `st_valid[0]` into the enable of north port 0's skid gate, 5 endpoints (open; top_route_11: -25.6 ps, top_route_10: -28.2 ps, top_route_8: -139.1 ps) | top_route_12 sign-off without DRC, coverage and mutants | 5b0b12f |
-| Top hold slack, SS / TT / FF | >= 0 ps | met / met / -19.0 ps, at FF 31 endpoints of north port 0, `skid_data` into `out_data` (open; top_route_11: met / -2.1 / -6.5 ps, top_route_10: +1.8 / -0.6 / -22.3 ps) | top_route_12 sign-off without DRC, coverage and mutants | 5b0b12f |
+| Top setup slack, SS | >= 0 ps | -51.9 ps, `st_slot[23]` into north port 2's `out_data[140]`, over-buffered for hold; 3 endpoints, the others -3.9 and -3.4 ps (open; top_route_12: -5.1 ps, top_route_11: -25.6 ps, top_route_8: -139.1 ps) | top_route_14 recorded sign-off | dae7834 |
+| Top hold slack, SS / TT / FF | >= 0 ps | +13.3 / +13.8 / +6.5 ps (top_route_12: met / met / -19.0 ps, top_route_11: met / -2.1 / -6.5 ps) | top_route_14 recorded sign-off | dae7834 |
 | Flat setup / hold across the hierarchy | >= 0 ps | setup -30.2 ps SS, 111 endpoints (north clock-gate enables; the flat run's port reference is an engine register, 25 ps later than sign-off's); hold met / met / -19.0 ps at SS / TT / FF (open; top_route_10: setup -33.2 ps, hold -33.2 ps at FF; make_signoff_2: -167.2 ps and -49.8 ps) | top_route_12, `make final-timing` | 5b0b12f |
-| North stream ports, input delay | 500 ps | constrained; the ports' paths into north port 0's skid-gate enables miss setup by 5.1 ps (open) | top_route_12 sign-off | 5b0b12f |
+| North stream ports, input delay | 500 ps | constrained; `st_slot[23]` into north port 2's `out_data[140]` misses setup by 51.9 ps (open; top_route_12: the enables of north port 0's skid gates, -5.1 ps) | top_route_14 sign-off | dae7834 |
 | South candidate port, output delay | 450 ps | met, worst output path +26.4 ps | top_route_7 | 82f227a |
 | Stream beat to first candidate | <= 8 cycles | 6 cycles at the engine's ports | bench_1 | 480171a |
 | Match vector update | one cycle, beat to beat | by construction (no register inside the loop); the back-to-back and workload runs check every beat's candidates against the model | bench runs of make_signoff_2 | 82f227a |
-| SLVT share of cells | <= 28% | engine 9.0%, top 0.0%, whole design 7.6% of 236,526 cells | engine_route_6, top_route_10 (`make final-vt-engine final-vt-top final-vt-design`) | 7700609 |
-| Engine utilization | 53% | 54.85% routed (`make final-utilization`, within its 52.5% to 55.5% band) | engine_route_6 | 7700609 |
+| SLVT share of cells | <= 28% | engine 9.0% (engine_route_7 as engine_route_6), top 0.0%, whole design 7.6% of 236,526 cells | engine_route_7, top_route_10 (`make final-vt-engine final-vt-top final-vt-design`) | 2ab4690, 7700609 |
+| Engine utilization | 53% | 54.85% routed (`make final-utilization`, within its 52.5% to 55.5% band) | engine_route_7 | 2ab4690 |
 | Top channels | <= 12 um | 13 channels, the widest 12.000 um (the spine) | top_route_10 (`make final-channels`) | 7700609 |
-| Clock skew within the engine | <= 80 ps | 51.9 / 38.8 / 35.4 ps at SS / TT / FF; port registers within 22.4 ps of the mean at SS | engine_route_6, `make final-skew-engine` | 7700609 |
+| Clock skew within the engine | <= 80 ps | 51.9 / 38.8 / 35.2 ps at SS / TT / FF; port registers within 22.0 ps of the mean at SS | engine_route_7, `make final-skew-engine` | 2ab4690 |
 | Clock skew across the hierarchy | <= 100 ps | 107.2 / 83.8 / 81.6 ps at SS / TT / FF, from a spine register to engine 3's latest (open at SS; top_route_11: 119.8 ps SS, top_route_10: 147.8 ps, make_signoff_2: 189.0 ps) | top_route_12, `make final-skew-top` | 5b0b12f |
-| Top port registers from the mean | <= 50 ps (sign-off), 40 ps (own) | sign-off: 37.0 / 37.7 / 51.2 ps at SS / TT / FF, 24 registers over 50 at FF (open; top_route_10: 45.0 ps at FF); own check: 35.7 / 36.6 / 50.2 ps (open at FF) | top_route_12 sign-off, `make final-skew-top` | 5b0b12f |
-| Clock slew at TT | <= 60 ps | engine 31.4 ps, none over (engine_route_3: 85.6 ps at 33 pins); top 46.4 ps, none over (top_route_8: 72 pins over, worst 157.6 ps) | engine_route_7 sign-off, top_route_12 sign-off | d9d80ab, 5b0b12f |
+| Top port registers from the mean | <= 50 ps (sign-off), 40 ps (own) | sign-off: within 50 ps at SS, TT and FF (the clocks check's items pass; top_route_12: 51.2 ps at FF); the flow's final report: worst +31.9 ps at FF, -37.9 ps at SS; own check on top_route_12 only: 50.2 ps at FF (open) | top_route_14 sign-off and final report, top_route_12 `make final-skew-top` | dae7834, 5b0b12f |
+| Clock slew at TT | <= 60 ps | engine 31.4 ps, none over (engine_route_3: 85.6 ps at 33 pins); top none over (46.4 ps in top_route_12; top_route_8: 72 pins over, worst 157.6 ps) | engine_route_7 sign-off, top_route_14 sign-off | d9d80ab, dae7834 |
 | Static IR drop, engine, virus load | <= 0.6% | 0.37% VDD, 0.40% VSS (engine_route_7 sign-off); 64-byte window 0.450% / 0.449% (`make final-ir-window` on engine_route_6) | engine_route_7, engine_route_6 | d9d80ab, 7700609 |
-| Static IR drop, top, all engines at virus load | <= 1.8% | 0.97% VDD, 1.28% VSS | top_route_12 sign-off | 5b0b12f |
+| Static IR drop, top, all engines at virus load | <= 1.8% | 0.97% VDD, 1.28% VSS | top_route_14 recorded sign-off | dae7834 |
 | Static IR drop, assembled, 1.25 times the virus load | <= 3% | 1.215% VDD, 1.593% VSS | engine_route_6 and top_route_10 sign-off runs, `make final-ir-assembled` | 7700609 |
 | Throughput | >= 100 Gb/s an engine, 800 Gb/s in all | 102.4 Gb/s an engine, 819.2 Gb/s at the top | make_signoff_2 bench runs | 82f227a |
-| Cells | plan 27,000 an engine, 14,000 top | engine 24,929 routed (20,042 synthesized; engine_route_7 as engine_route_6), top 38,586 routed (top_route_12; 37,094 in top_route_10) | engine_route_7, top_route_12 | d9d80ab, 5b0b12f |
+| Cells | plan 27,000 an engine, 14,000 top | engine 24,929 routed (20,042 synthesized; engine_route_7 as engine_route_6), top 38,580 routed (top_route_14; 37,094 in top_route_10) | engine_route_7, top_route_14 | d9d80ab, dae7834 |
 | Macros as placed | 136 | 136 (17 in each of the 8 engines) | top_route_7 | 82f227a |
 | Die area | engine <= 30,425 um2, top <= 295,760 um2 | 30,423 um2 and 288,797 um2 | make_signoff_2 | 82f227a |
-| Coverage, line / branch | >= 90% | engine 99.4% / 98.6%, top 100% / 99.5%; mutants caught: engine 30 of 30, top 30 of 30 (control 19 of 20) | make_signoff_2 | 82f227a |
+| Coverage, line / branch | >= 90% | engine 99.4% / 98.6%, top 100% / 99.5%; mutants caught: engine 30 of 30, top 30 of 30 (control 19 of 20); the top's coverage and mutants checks pass again on top_route_14 | make_signoff_2, top_route_14 sign-off | 82f227a, dae7834 |
 
 Figures that rest on the SRAM macros' typical-only timing (with a 10%
 derate) or on their abstract power are estimates. Sign-off counts each
@@ -101,12 +107,13 @@ macro at its Liberty clock-pin energy plus the specification's SRAM
 figure, about 75 mW an engine against the specification's 24.8 mW, so the
 IR figures err on the safe side (`doc/power_grid.rst`). The check lines of
 the engine's sign-off run on engine_route_7 are in
-`runs/signoff_pfe_engine.txt`, those of the top's last full run
-(make_signoff_2) in `runs/signoff_pfe_top.txt`, those of its runs without
+`runs/signoff_pfe_engine.txt`, those of the top's recorded run on
+top_route_14 in `runs/signoff_pfe_top.txt` (make_signoff_2's are in the
+history of that file), those of its runs without
 DRC on top_route_12 and top_route_10 in `runs/signoff_pfe_top_route_12.txt`
 and `runs/signoff_pfe_top_route_10.txt`, and of its timing run on
 top_route_8 in `runs/signoff_pfe_top_route_8.txt`; the recorded figures
-are in `runs/signoff.csv` (the engine's from engine_route_7). Runs are described in [runs/](runs/runs.rst); the
+are in `runs/signoff.csv` (the engine's from engine_route_7, the top's from top_route_14). Runs are described in [runs/](runs/runs.rst); the
 static drop maps of each rail are `runs/ir_*_VDD.png` and
 `runs/ir_*_VSS.png` (`make ir-maps ir-maps-copy`): the engine's and its
 64-byte window's from engine_route_6, the top's and the assembled ones
@@ -131,10 +138,11 @@ March BIST on the final netlists, with the top's fault in one engine only
 through every chain of both final netlists; both levels routed to GDS
 with DRC and LVS passing; the engine, signed off in engine_route_6
 (SIGNOFF PASS, and every own check of the engine passing on that run)
-and again in engine_route_7 (SIGNOFF PASS, recorded);
-the top's static drop (0.97% / 1.28% on top_route_12) and the assembled
-drop at 1.25 times (1.215% / 1.593% on top_route_10), and its clock slew
-(46.4 ps at TT on top_route_12); the hand-off views of both levels with their manifest (`make
+and again in engine_route_7 (SIGNOFF PASS, recorded, and every own check
+of the engine passing on it);
+the top's hold at every corner, its clocks check (port registers within
+50 ps of the mean at every corner), its static drop (0.97% VDD / 1.28% VSS on top_route_14)
+and the assembled drop at 1.25 times (1.215% / 1.593% on top_route_10); the hand-off views of both levels with their manifest (`make
 handoff`); the own checks of the final layouts, each shown failing on a
 planted fault.
 
@@ -142,22 +150,17 @@ Open, each in `signoff/pending` with its figure and cause, except the
 top's global-route overflow and the last two items, which no check of the
 project measures:
 
-- The top's slack: setup -5.1 ps at SS, the port paths from `st_valid`
-  into the enables of north port 0's skid-gate clones, whose budget counts
-  from the registers' late mean arrival (937 ps at SS) while a gate
-  captures on its early arrival; hold -19.0 ps at FF on north port 0's
-  `skid_data` into `out_data`, whose launch and capture branches are
-  balanced at SS but stand 140 ps apart at FF, since the tree pads with
-  delay-buffer chains that scale with the corner more than its wire-
-  dominated branches do (top_route_12). The final clock ECO, which judges
-  at SS only, made this worse for north port 0 while it closed the head
-  gates' enables.
-- The top's clocks: port registers 51.2 ps from the mean at FF against
-  50 ps (the same north port 0 registers), after passing at 43.1 ps in
-  top_route_11.
-- The top's data slew: one pin at 328.5 ps at SS against 320 ps in
-  top_route_12 (19 pins in top_route_11, 20 in top_route_10).
-- The top's global route keeps about 3,700 overflows (3,720 in top_route_10, whose global route top_route_12 keeps), 97% of them at the
+- The top's setup: -51.9 ps at SS at north port 2's `out_data[140]`,
+  over-buffered for hold by the fix step's second round, which read the
+  pin's setup on unrouted new nets; -3.9 and -3.4 ps at two other
+  endpoints (top_route_14). The fix step now reads each pin's room once
+  on extracted wires (commit ec45508); its dry run leaves hold at FF about
+  -3 ps before the route at endpoints without setup room, so it trades the
+  setup miss for a small hold miss until a cheaper hold element (SLVT) is
+  tried.
+- The top's data slew: two pins at 322.6 ps at SS against 320 ps in
+  top_route_14 (one at 328.5 ps in top_route_12, 19 pins in top_route_11).
+- The top's global route keeps about 3,700 overflows (3,720 in top_route_10, whose global route top_route_12 and top_route_14 keep), 97% of them at the
   router in the spine's centre where the eight ports' beats converge
   (runs/top_grt_2.rst); the detailed routes end with no violation.
 - The engine views read up to 143.4 ps more setup slack at the engine's
@@ -169,13 +172,18 @@ project measures:
   ps), and flat timing (setup -30.2 ps at SS into the north clock gates,
   where the flat run's port reference is an engine register; hold -19.0
   ps at FF as in sign-off), all on top_route_12 (`make final-skew-top
-  final-timing`).
+  final-timing`); these own checks were not run on top_route_14, whose
+  final clock stage gave the east engines whole stages that stay under
+  the latest pin (engine pins within 21.1 ps at SS, against 32.8 ps).
 - The engine's buffer ECO does not repeat exactly at a fixed thread
   count (engine_route_7 against engine_route_6), so a rebuild from
   committed files gives an equally routed but different engine.
-- The top in the build folder was built on engine_route_6's views and is
-  signed off against engine_route_7's; coverage, mutants and the own checks
-  other than skew and flat timing were not run on top_route_12.
+- The top in the build folder (top_route_14) was made by `make` on
+  engine_route_7's views from the clock ECO on, but its placement and
+  route came from engine_route_6's, since those stages did not hash the
+  views; they now do, so `make` redoes the top from placement. The top's
+  own checks (skew, flat timing, channels, VT share, reset, scan,
+  assembled IR) were not run on top_route_14.
 
 ## Release 1.0
 
