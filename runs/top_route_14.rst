@@ -120,7 +120,36 @@ top_route_12's miss found nothing to hold, and the row is removed. IR
 reads 0.97% VDD and 1.28% VSS; DRC ran on 583 of the die's 2,912 windows
 as the tool draws them. The run wrote its 15 figures to
 ``runs/signoff.csv``; its check lines are in ``runs/signoff_pfe_top.txt``.
-The top's own checks were not run on this build.
+Own checks
+----------
+
+On this build and the two sign-off runs (engine_route_7's, this one):
+``make -k final-skew-top final-timing FINAL_CPUS=0-7 FINAL_THREADS=4`` and
+``make -k final-channels final-vt-top final-vt-design final-reset-top
+final-scan-top final-ir-assembled FINAL_CPUS=8-14 FINAL_THREADS=7``
+(``FINAL_WORK`` outside the checkout, commit 16b1af1)::
+
+   CLOCK SKEW PASS: pfe_top at SS, TT, FF in func, shift within 100 ps of spread and 40 ps at the ports
+   FLAT TIMING FAIL: 3 misses in pfe_top with 8 block parasitics at SS, TT, FF in func, shift, first: func SS: setup WNS -69.0 ps, TNS -382.7 ps, 60 failing endpoints (paths in /var/cache/ownchk14/sta_pfe_top/func_SS/paths.rpt)
+   IR ASSEMBLED PASS: VDD 1.214% (8.50 mV), worst engine u_engine_5 at 1.129%, top alone at 1.214%; VSS 1.595% (11.17 mV), worst engine u_engine_1 at 1.155%, top alone at 1.595%; at 1.25 times the virus power, against 3% (21.0 mV)
+   RESET XCHECK PASS: pfe_top has known control outputs in all 32 cycles after a 16-cycle reset in the netlist final.v
+   SCAN SHIFT PASS: 8 chains of 4719, 4723, 4720, 4729, 4721, 4729, 4727, 4723 flops in pfe_top
+   TOP CHANNELS PASS: 13 channels, the widest 12.000 um, limit 12 um
+   VT SHARE PASS: SLVT is 0.0% of 38580 cells in 6_final.odb, at most 28%
+   VT SHARE PASS: SLVT is 7.5% of 238012 cells in 6_final.odb with 8 times 6_final.odb, at most 28%
+   clock_skew: func SS: 37791 registers from 895.7 ps (g_port[0].u_spine/u_buffer/out_data[32]$_DFF_P_/CLK) to 992.9 ps (u_engine_2/u_context.g_entry[0].word[48]$_DFF_P_/CLK), spread 97.2 ps, limit 100 ps
+   clock_skew: func SS: mean of 6255 level registers 937.2 ps; 2391 port registers, worst -39.2 ps (g_port[4].u_spine/u_buffer/skid_data[53]$_DFF_P_/CLK), limit 40 ps
+   flat_timing: miss: func SS: hold WNS -1.3 ps, TNS -1.3 ps, 1 failing endpoints
+
+The hierarchy's spread passes at every corner for the first time (97.2 /
+73.4 / 78.2 ps at SS / TT / FF; 107.2 ps at SS in top_route_12), with the
+port registers within 40 ps (the closest -39.2 ps at SS). Flat timing
+reads setup -69.0 ps at SS at the same ``out_data[140]`` (then -20.6 ps
+at g_port[3].u_north ``out_data[48]`` and -14.7 / -13.4 ps at north port
+0's skid-gate enables; its port reference is later than sign-off's) and
+hold -1.3 ps at SS from ``u_engine_4/u_queue.cd_data[39]`` into
+``g_column[0].u_node`` ``skid_data[39]``, which the engine's view reads as
+met.
 
 Stage hashes
 ------------

@@ -43,11 +43,15 @@ not.
   pending row that expected its miss, now removed), and IR (0.97% VDD /
   1.28% VSS), LVS, DRC (583 of the die's 2,912 windows, as the tool draws
   them), coverage, mutants, equivalence, gate-level simulation and the
-  bench pass. Open: setup at SS at three endpoints (-51.9 ps at north port
-  2's `out_data[140]`, where the fix step's second hold round
-  over-buffered a pin whose wire it could not see; -3.9 and -3.4 ps at two
-  others) and two pins 2.6 ps over the 320 ps slew limit at SS. The fix
-  step now reads each pin's setup room once on extracted wires (commit
+  bench pass. Of its own checks, the hierarchy's clock skew (97.2 ps at
+  SS, within 100 ps at every corner for the first time), channels, VT
+  share, reset, scan shift and assembled IR pass; flat timing fails (setup
+  -69.0 ps at SS at the same endpoint as sign-off's worst, hold -1.3 ps at
+  SS at one engine output). Open: setup at SS at three endpoints (-51.9 ps
+  at north port 2's `out_data[140]`, where the fix step's second hold
+  round over-buffered a pin whose wire it could not see; -3.9 and -3.4 ps
+  at two others) and two pins 2.6 ps over the 320 ps slew limit at SS. The
+  fix step now reads each pin's setup room once on extracted wires (commit
   ec45508, dry run only, not yet routed). top_route_13, the same stages on
   top_route_11's own build in a copy of the build folder, read -50.9 ps at
   the same endpoint (runs/top_route_13.rst). The placement and route
@@ -68,9 +72,8 @@ its reason.
 
 Figures come from the run and commit that each row names: engine rows
 from engine_route_7's sign-off run and own checks (or engine_route_6's),
-top rows from top_route_14's recorded sign-off run, then from
-top_route_12's sign-off run and own checks where no later run measured
-them (the top's own checks were not run on top_route_14), then top_route_10's, and otherwise from make_signoff_2 on the
+top rows from top_route_14's recorded sign-off run and own checks, then
+from top_route_12's where no later run measured them, then top_route_10's, and otherwise from make_signoff_2 on the
 builds of commit 82f227a. Times are at SS (0.63 V, 100 C) with 5%
 OCV unless a corner is given.
 
@@ -80,21 +83,21 @@ OCV unless a corner is given.
 | Engine hold slack, SS / FF | >= 0 ps | +11.5 ps / +3.1 ps | engine_route_7 sign-off | d9d80ab |
 | Top setup slack, SS | >= 0 ps | -51.9 ps, `st_slot[23]` into north port 2's `out_data[140]`, over-buffered for hold; 3 endpoints, the others -3.9 and -3.4 ps (open; top_route_12: -5.1 ps, top_route_11: -25.6 ps, top_route_8: -139.1 ps) | top_route_14 recorded sign-off | dae7834 |
 | Top hold slack, SS / TT / FF | >= 0 ps | +13.3 / +13.8 / +6.5 ps (top_route_12: met / met / -19.0 ps, top_route_11: met / -2.1 / -6.5 ps) | top_route_14 recorded sign-off | dae7834 |
-| Flat setup / hold across the hierarchy | >= 0 ps | setup -30.2 ps SS, 111 endpoints (north clock-gate enables; the flat run's port reference is an engine register, 25 ps later than sign-off's); hold met / met / -19.0 ps at SS / TT / FF (open; top_route_10: setup -33.2 ps, hold -33.2 ps at FF; make_signoff_2: -167.2 ps and -49.8 ps) | top_route_12, `make final-timing` | 5b0b12f |
+| Flat setup / hold across the hierarchy | >= 0 ps | setup -69.0 ps SS, 60 endpoints (the worst north port 2's `out_data[140]`, as in sign-off; the flat run's port reference is later than sign-off's); hold -1.3 ps at SS at one engine output into the spine, TT and FF met (open; top_route_12: setup -30.2 ps, hold -19.0 ps at FF; make_signoff_2: -167.2 ps and -49.8 ps) | top_route_14, `make final-timing` | dae7834 |
 | North stream ports, input delay | 500 ps | constrained; `st_slot[23]` into north port 2's `out_data[140]` misses setup by 51.9 ps (open; top_route_12: the enables of north port 0's skid gates, -5.1 ps) | top_route_14 sign-off | dae7834 |
 | South candidate port, output delay | 450 ps | met, worst output path +26.4 ps | top_route_7 | 82f227a |
 | Stream beat to first candidate | <= 8 cycles | 6 cycles at the engine's ports | bench_1 | 480171a |
 | Match vector update | one cycle, beat to beat | by construction (no register inside the loop); the back-to-back and workload runs check every beat's candidates against the model | bench runs of make_signoff_2 | 82f227a |
-| SLVT share of cells | <= 28% | engine 9.0% (engine_route_7 as engine_route_6), top 0.0%, whole design 7.6% of 236,526 cells | engine_route_7, top_route_10 (`make final-vt-engine final-vt-top final-vt-design`) | 2ab4690, 7700609 |
+| SLVT share of cells | <= 28% | engine 9.0%, top 0.0%, whole design 7.5% of 238,012 cells | engine_route_7, top_route_14 (`make final-vt-engine final-vt-top final-vt-design`) | 2ab4690, dae7834 |
 | Engine utilization | 53% | 54.85% routed (`make final-utilization`, within its 52.5% to 55.5% band) | engine_route_7 | 2ab4690 |
-| Top channels | <= 12 um | 13 channels, the widest 12.000 um (the spine) | top_route_10 (`make final-channels`) | 7700609 |
+| Top channels | <= 12 um | 13 channels, the widest 12.000 um (the spine) | top_route_14 (`make final-channels`) | dae7834 |
 | Clock skew within the engine | <= 80 ps | 51.9 / 38.8 / 35.2 ps at SS / TT / FF; port registers within 22.0 ps of the mean at SS | engine_route_7, `make final-skew-engine` | 2ab4690 |
-| Clock skew across the hierarchy | <= 100 ps | 107.2 / 83.8 / 81.6 ps at SS / TT / FF, from a spine register to engine 3's latest (open at SS; top_route_11: 119.8 ps SS, top_route_10: 147.8 ps, make_signoff_2: 189.0 ps) | top_route_12, `make final-skew-top` | 5b0b12f |
-| Top port registers from the mean | <= 50 ps (sign-off), 40 ps (own) | sign-off: within 50 ps at SS, TT and FF (the clocks check's items pass; top_route_12: 51.2 ps at FF); the flow's final report: worst +31.9 ps at FF, -37.9 ps at SS; own check on top_route_12 only: 50.2 ps at FF (open) | top_route_14 sign-off and final report, top_route_12 `make final-skew-top` | dae7834, 5b0b12f |
+| Clock skew across the hierarchy | <= 100 ps | 97.2 / 73.4 / 78.2 ps at SS / TT / FF, from a spine register to engine 2's latest at SS (top_route_12: 107.2 ps at SS, top_route_11: 119.8 ps, make_signoff_2: 189.0 ps) | top_route_14, `make final-skew-top` | dae7834 |
+| Top port registers from the mean | <= 50 ps (sign-off), 40 ps (own) | sign-off: within 50 ps at SS, TT and FF (the clocks check's items pass; top_route_12: 51.2 ps at FF); own check: -39.2 / +26.5 / +33.7 ps at SS / TT / FF (top_route_12: 50.2 ps at FF) | top_route_14 sign-off, `make final-skew-top` | dae7834 |
 | Clock slew at TT | <= 60 ps | engine 31.4 ps, none over (engine_route_3: 85.6 ps at 33 pins); top none over (46.4 ps in top_route_12; top_route_8: 72 pins over, worst 157.6 ps) | engine_route_7 sign-off, top_route_14 sign-off | d9d80ab, dae7834 |
 | Static IR drop, engine, virus load | <= 0.6% | 0.37% VDD, 0.40% VSS (engine_route_7 sign-off); 64-byte window 0.450% / 0.449% (`make final-ir-window` on engine_route_6) | engine_route_7, engine_route_6 | d9d80ab, 7700609 |
 | Static IR drop, top, all engines at virus load | <= 1.8% | 0.97% VDD, 1.28% VSS | top_route_14 recorded sign-off | dae7834 |
-| Static IR drop, assembled, 1.25 times the virus load | <= 3% | 1.215% VDD, 1.593% VSS | engine_route_6 and top_route_10 sign-off runs, `make final-ir-assembled` | 7700609 |
+| Static IR drop, assembled, 1.25 times the virus load | <= 3% | 1.214% VDD, 1.595% VSS | engine_route_7 and top_route_14 sign-off runs, `make final-ir-assembled` | dae7834 |
 | Throughput | >= 100 Gb/s an engine, 800 Gb/s in all | 102.4 Gb/s an engine, 819.2 Gb/s at the top | make_signoff_2 bench runs | 82f227a |
 | Cells | plan 27,000 an engine, 14,000 top | engine 24,929 routed (20,042 synthesized; engine_route_7 as engine_route_6), top 38,580 routed (top_route_14; 37,094 in top_route_10) | engine_route_7, top_route_14 | d9d80ab, dae7834 |
 | Macros as placed | 136 | 136 (17 in each of the 8 engines) | top_route_7 | 82f227a |
@@ -142,7 +145,9 @@ and again in engine_route_7 (SIGNOFF PASS, recorded, and every own check
 of the engine passing on it);
 the top's hold at every corner, its clocks check (port registers within
 50 ps of the mean at every corner), its static drop (0.97% VDD / 1.28% VSS on top_route_14)
-and the assembled drop at 1.25 times (1.215% / 1.593% on top_route_10); the hand-off views of both levels with their manifest (`make
+and the assembled drop at 1.25 times (1.214% / 1.595% on top_route_14);
+the hierarchy's clock skew (97.2 ps at SS) and the top's other own checks
+(channels, VT share, reset, scan shift) on top_route_14; the hand-off views of both levels with their manifest (`make
 handoff`); the own checks of the final layouts, each shown failing on a
 planted fault.
 
@@ -167,23 +172,17 @@ project measures:
   scan inputs, and 53.4 ps more at two reset inputs, than flat timing of
   the same netlists (`make handoff-check`, runs/handoff_2.rst, on older
   builds).
-- The hierarchy skew (107.2 ps at SS against 100 ps; TT and FF pass), the
-  top's port registers in the own check (50.2 ps at FF against its 40
-  ps), and flat timing (setup -30.2 ps at SS into the north clock gates,
-  where the flat run's port reference is an engine register; hold -19.0
-  ps at FF as in sign-off), all on top_route_12 (`make final-skew-top
-  final-timing`); these own checks were not run on top_route_14, whose
-  final clock stage gave the east engines whole stages that stay under
-  the latest pin (engine pins within 21.1 ps at SS, against 32.8 ps).
+- Flat timing on top_route_14 (`make final-timing`): setup -69.0 ps at
+  SS at the same over-buffered endpoint and 59 others, whose port
+  reference is later than sign-off's, and hold -1.3 ps at SS at one
+  engine output into the spine, which the engine's view reads as met.
 - The engine's buffer ECO does not repeat exactly at a fixed thread
   count (engine_route_7 against engine_route_6), so a rebuild from
   committed files gives an equally routed but different engine.
 - The top in the build folder (top_route_14) was made by `make` on
   engine_route_7's views from the clock ECO on, but its placement and
   route came from engine_route_6's, since those stages did not hash the
-  views; they now do, so `make` redoes the top from placement. The top's
-  own checks (skew, flat timing, channels, VT share, reset, scan,
-  assembled IR) were not run on top_route_14.
+  views; they now do, so `make` redoes the top from placement.
 
 ## Release 1.0
 
