@@ -126,7 +126,8 @@ Records
   stages with the FF port window and RVT delay buffers, in a copy of the
   build folder; a first fix run that split clock-gate enables read -52.0
   ps, the second -50.9 ps at one over-buffered endpoint; hold met; not
-  signed off.
+  signed off; a third fix run, of commit ec45508, was stopped before its
+  route ended.
 - `top_route_14 <top_route_14.rst>`_: the build folder's top made again by
   make on engine_route_7's views from the clock ECO, through the same
   stages; hold met at every corner, clocks pass, setup -51.9 ps at one

@@ -97,3 +97,16 @@ g_port[2].u_north's head gate (-2.9 ps). The two ``out_data`` misses are
 the over-buffering for hold that top_route_14 traces (runs/top_route_14.rst).
 top_route_13 was not signed off: top_route_14, made by ``make`` in the
 build folder on the same scripts, was, and reads better (three misses).
+
+Fix step of commit ec45508, stopped
+----------------------------------
+
+After the landing, the fix step of commit ec45508 ran on the same
+clock-stage output (``make -o ... top-final TOP_CORES=14``, from 19:53)::
+
+   eco_final: hold round 0, 1211 endpoints under target, 1723 buffers at 1210 pins, 1 endpoints without setup room setup / hold (ps) slow -11.9 / 13.9, typical 0.0 / 12.6, fast 0.0 / -9.1; 1 pins over the slew limit
+   eco_final: hold round 1, 61 endpoints under target, 17 buffers at 13 pins, 48 endpoints without setup room setup / hold (ps) slow -11.9 / 13.9, typical 0.0 / 12.6, fast 0.0 / -0.5; 1 pins over the slew limit
+   eco_final: 1740 hold buffers
+
+Its detailed route was in its 12th iteration at 21:05, when the run was
+stopped before the session's end; no routed figure exists for it.

@@ -74,10 +74,11 @@ wire to the D pin takes about 95 ps. The fix step's first hold round put
 a ``BUFx2`` at the D pin, so behind that wire (130.6 ps with the wire);
 the second round read the pin's setup on the new nets, which carry no
 wires until they are routed and extracted, saw the wire's 95 ps as room,
-and put two more buffers there (31.7 and 28.7 ps). A flat ``sta`` read of
-the final database (``report_checks`` at SS, probe script outside the
-repository) shows the path.
-The fix (the commit after this record): a pin's room is read once, in
+and put two more buffers there (31.7 and 28.7 ps). An OpenROAD session on
+the final database and its SPEF at SS, TT and FF (``report_checks``,
+probe script outside the repository) shows the path, at -52.4 ps there
+against sign-off's -51.9 ps.
+The fix (commit ec45508): a pin's room is read once, in
 the first round, on the extracted wires, and each buffer takes its share
 of the room of every pin along the path; later rounds give no room to
 pins first seen there, and the first round counts a buffer at 10 ps at FF
@@ -156,6 +157,6 @@ Stage hashes
 
 The placement and route stages hash neither the engine's Liberty views
 nor the fast view, though placement (timing-driven global placement and
-its repair) and the global route's repair read them. Commit (after this
-record) adds them, so ``make`` will redo the top from placement on
+its repair) and the global route's repair read them. Commit 96ea0f8 adds
+them, so ``make`` will redo the top from placement on
 engine_route_7's views.
