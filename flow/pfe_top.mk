@@ -2,7 +2,7 @@
 
 TOP_BUILD := build/pfe_top
 TOP_STAMPS := $(TOP_BUILD)/stamps
-TOP_CORES := 6
+TOP_CORES := 8
 
 # Engine views: the final ones once the engine flow has written them, the
 # placed engine's abstract until then

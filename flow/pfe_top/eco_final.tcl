@@ -13,7 +13,7 @@
 #  - setup: cells on the missing paths are sized;
 #  - slew: a buffer halfway along each net with a pin near the limit;
 #  - hold: buffers on each path that misses, at all three corners, at the
-#    last cell input along it whose paths keep setup.
+#    cell input along it with the most setup room left.
 # Why each step exists is said where it is done. ECO_STEP is extract (a
 # session of its own, as extraction drops the router's patches, writing
 # ECO_SPEF), clock (the clock moves, routed) or fix (setup, slew and hold on
@@ -440,6 +440,24 @@ if {$step eq "clock"} {
 }
 
 if {$step eq "fix"} {
+  # Setup slack at SS of every cell input, read before any edit, on the
+  # extracted wires; the hold step below spends it. In the first run of
+  # the hold step that read each pin when a path first reached it, a pin
+  # first reached in a later round, on nets that the edits had left without
+  # wires, counted as having no room: 30 north port 0 out_data registers,
+  # reached there by their port paths (st_data, 54.8 ps of setup) once
+  # their skid paths had buffers, kept hold under the target at FF, down
+  # to -0.5 ps (top_route_13's clock step, dry run).
+  set setup_at [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    dict set setup_at [get_full_name $pin] [expr {$slack eq "" || $slack > 1e6 ? 1e6 : $slack}]
+  }
+  puts "eco_final: setup slack read at [dict size $setup_at] cell inputs"
+
   # Setup: size cells on the missing paths
   # The resizer needs the platform's wire resistance; it sizes and swaps only,
   # as rebuffering stops on the top's routed database (RSZ-0074).
@@ -512,16 +530,18 @@ if {$step eq "fix"} {
   set split_added 0
 
   # The driver's pin counts as well as the loads', and the search starts at
-  # 90% of the limit: top_route_12's sign-off read one driver at 328.5 ps
+  # 80% of the limit: top_route_12's sign-off read one driver at 328.5 ps
   # (g_port[5].u_spine/u_buffer/_1074_/Y) on a net that this step had not
-  # split at 95%.
+  # split at 95%, and top_route_14's read two loads of head_beat[746] (an
+  # INVx1 driving 81 um) at 322.6 ps on a net that it had not split at 90%,
+  # so the route of every net moved that slew by more than 12%.
   set slow_nets [dict create]
   foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ni {input output}} {
       continue
     }
     set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= 0.9 * $slew_limit} {
+    if {$slew eq "" || $slew <= 0.8 * $slew_limit} {
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
@@ -546,7 +566,10 @@ if {$step eq "fix"} {
   # An engine's input pin gets ECO_ENGINE_HOLD_MARGIN more: on top_route_11
   # the engine's view read hold at FF 11 to 12 ps better than flat timing
   # of the engine's netlist on the spine's paths into the west engines
-  # (u_engine_0/st_data[31]: +1.4 ps on the view, -9.7 ps flat).
+  # (u_engine_0/st_data[31]: +1.4 ps on the view, -9.7 ps flat). A path
+  # from an engine's output gets it too: top_route_14's flat timing read
+  # -1.3 ps at SS from u_engine_4's cd_data[39] into the spine, which the
+  # engine's view read as met.
   # A BUFx2 costs a path 25 to 35 ps of setup at SS (the first fix step,
   # with 20 ps of setup allowed, left -8.9 ps on north out_data pins). In
   # top_route_12 this step put each buffer at the endpoint and left the 39
@@ -555,42 +578,41 @@ if {$step eq "fix"} {
   # skid_data, which had setup to spare before they join the port paths.
   # So each missing path is walked back from its endpoint to the last
   # cell input whose paths keep the setup margin with the buffers in front
-  # (ECO_HOLD_BUFFER_SETUP, 30 ps of SS setup each), and gets as many
-  # buffers there as its miss needs at its corner, up to four a round, a
-  # BUFx2 beside its load counted at 10 ps at FF, 14 ps at TT and 25 ps at
-  # SS: since only the first round reads the room on extracted wires (see
-  # below), it aims to place them all (at 12, 16 and 28 ps, top_route_14's
-  # first round left 74 endpoints under the target; a dry run at these
-  # figures left 61).
+  # (ECO_HOLD_BUFFER_SETUP, 35 ps of SS setup each: a BUFx2 on north port
+  # 0's port paths took 30.8 to 39.1 ps at SS in top_route_13), and gets as
+  # many buffers there as its miss needs at its corner, up to four a round,
+  # a BUFx2 beside its load counted at 10 ps at FF, 14 ps at TT and 25 ps
+  # at SS: since the room is read on extracted wires only before the first
+  # round (see below), it aims to place them all (at 12, 16 and 28 ps,
+  # top_route_14's first round left 74 endpoints under the target; a dry
+  # run at these figures left 61).
   set engine_margin [setting ECO_ENGINE_HOLD_MARGIN 15.0]
-  set buffer_cost [setting ECO_HOLD_BUFFER_SETUP 30.0]
+  set buffer_cost [setting ECO_HOLD_BUFFER_SETUP 35.0]
   set buffer_delay {fast 10.0 typical 14.0 slow 25.0}
   set hold_added 0
   set hold_rounds [setting ECO_HOLD_ROUNDS 4]
-  # Each pin's room is read once, in the first round, on the extracted
-  # wires, and each buffer placed for an endpoint takes its share of the
-  # room of every pin along that endpoint's path. Later rounds read the
-  # timing of edited nets without their wires: in top_route_14 the first
-  # round put a buffer at g_port[2].u_north's out_data[140] behind the
-  # 95 ps wire from its OA21, the second round read the pin's setup without
-  # that wire and put two more there, and sign-off read -51.9 ps at SS.
-  # A pin first seen after the first round has no room.
-  set room_left [dict create]
-  proc pin_room {pin round} {
-    global room_left setup_margin buffer_cost
+  # Each pin's setup slack is the one read before the edits, on the
+  # extracted wires, less what the buffers placed so far took: buffers at
+  # a pin take their cost from its slack, and every other pin along the
+  # same path keeps at most the slack left at that pin, since some of its
+  # paths run through it. Later rounds read the timing of edited nets
+  # without their wires: in top_route_14, where each round read the room
+  # again, the first round put a buffer at g_port[2].u_north's
+  # out_data[140] behind the 95 ps wire from its OA21, the second round
+  # read the pin's setup without that wire and put two more there, and
+  # sign-off read -51.9 ps at SS. The pins of the buffers placed here have
+  # no room.
+  proc pin_room {pin} {
+    global setup_at setup_margin buffer_cost
     set pin_name [get_full_name $pin]
-    if {![dict exists $room_left $pin_name]} {
-      set setup [get_property $pin slack_max]
-      if {$round > 0} {
-        set initial 0
-      } elseif {$setup eq "" || $setup > 1e6} {
-        set initial 4
-      } else {
-        set initial [expr {max(0, int(floor(($setup - $setup_margin) / $buffer_cost)))}]
-      }
-      dict set room_left $pin_name $initial
+    if {![dict exists $setup_at $pin_name]} {
+      return 0
     }
-    return [dict get $room_left $pin_name]
+    return [expr {max(0, int(floor(([dict get $setup_at $pin_name] - $setup_margin) / $buffer_cost)))}]
+  }
+  proc is_engine_pin {pin} {
+    return [expr {![catch {sta::sta_to_db_pin $pin} iterm] && $iterm ne "NULL" && $iterm ne "" \
+      && [[[$iterm getInst] getMaster] isBlock]}]
   }
   for {set round 0} {$round < $hold_rounds} {incr round} {
     set wanted [dict create]
@@ -610,8 +632,7 @@ if {$step eq "fix"} {
     }
     foreach end $ends {
       lassign $end corner endpoint slack path_pins
-      set on_engine [expr {![catch {sta::sta_to_db_pin $endpoint} iterm] && $iterm ne "NULL" && $iterm ne "" \
-        && [[[$iterm getInst] getMaster] isBlock]}]
+      set on_engine [expr {[is_engine_pin $endpoint] || [is_engine_pin [lindex $path_pins 0]]}]
       set target [expr {$on_engine ? $hold_target + $engine_margin : $hold_target}]
       set deficit [expr {$target - $slack}]
       set endpoint_name [get_full_name $endpoint]
@@ -624,7 +645,8 @@ if {$step eq "fix"} {
       set chosen ""
       set count 0
       # The cell inputs of the path from its endpoint back, the startpoint
-      # left out
+      # left out; buffers already planned this round at a pin count as
+      # placed
       set inputs {}
       foreach pin [lreverse [lrange $path_pins 1 end]] {
         if {[get_property $pin direction] eq "input"
@@ -632,26 +654,39 @@ if {$step eq "fix"} {
           lappend inputs $pin
         }
       }
+      # The pin with the most room takes them, the one nearest the
+      # endpoint among equals: in the dry run of this step on top_route_13's
+      # clock step, the first pin with enough room was g_port[2].u_north's
+      # out_data[140] D pin (77.8 ps of setup, on the port path from
+      # st_slot[23]) although the skid branch's OA21 input in front of it
+      # had 467 ps.
+      set best 0
       foreach pin $inputs {
-        set room [expr {min($need, [pin_room $pin $round])}]
-        if {$room > $count} {
+        set name [get_full_name $pin]
+        set planned [expr {[dict exists $wanted $name] ? [lindex [dict get $wanted $name] 1] : 0}]
+        set room [expr {$planned + [pin_room $pin]}]
+        if {$room > $best} {
           set chosen $pin
-          set count $room
-        }
-        if {$count == $need} {
-          break
+          set best $room
         }
       }
+      set count [expr {min($need, $best)}]
       if {$count < 1} {
         incr skipped
         continue
       }
       set name [get_full_name $chosen]
-      if {![dict exists $wanted $name] || [lindex [dict get $wanted $name] 1] < $count} {
+      set planned [expr {[dict exists $wanted $name] ? [lindex [dict get $wanted $name] 1] : 0}]
+      if {$count > $planned} {
         dict set wanted $name [list $chosen $count]
+        dict set setup_at $name [expr {[dict get $setup_at $name] - ($count - $planned) * $buffer_cost}]
       }
+      set left [dict get $setup_at $name]
       foreach pin $inputs {
-        dict set room_left [get_full_name $pin] [expr {max(0, [pin_room $pin $round] - $count)}]
+        set pin_name [get_full_name $pin]
+        if {[dict exists $setup_at $pin_name] && [dict get $setup_at $pin_name] > $left} {
+          dict set setup_at $pin_name $left
+        }
       }
     }
     if {!$missing} {
