@@ -59,11 +59,13 @@ TOP_INPUTS.eco-final-clock = $(TOP_BUILD)/eco.odb flow/pfe_top/eco_final.tcl flo
   flow/pfe_top/stage_report.tcl constraints/pfe_top.sdc $(ENGINE_LIB) $(ENGINE_TYPICAL_LIB) $(ENGINE_FAST_LIB)
 TOP_INPUTS.eco-final = $(TOP_BUILD)/eco_final_clock.odb flow/pfe_top/eco_final.tcl flow/pfe_top/clock_procs.tcl \
   flow/pfe_top/stage_report.tcl constraints/pfe_top.sdc $(ENGINE_LIB) $(ENGINE_TYPICAL_LIB) $(ENGINE_FAST_LIB)
-TOP_INPUTS.final = $(TOP_BUILD)/eco_final.odb flow/pfe_top/final_prepare.tcl flow/pfe_top/final_report.tcl $(ENGINE_GDS)
+TOP_INPUTS.eco-swap = $(TOP_BUILD)/eco_final.odb flow/pfe_top/eco_swap.tcl constraints/pfe_top.sdc \
+  $(ENGINE_LIB) $(ENGINE_TYPICAL_LIB) $(ENGINE_FAST_LIB)
+TOP_INPUTS.final = $(TOP_BUILD)/eco_swap.odb flow/pfe_top/final_prepare.tcl flow/pfe_top/final_report.tcl $(ENGINE_GDS)
 TOP_INPUTS.routed-picture = $(TOP_BUILD)/final/6_final.odb flow/pfe_top/picture.py
 
 .PHONY: top-synth top-floorplan top-place top-ir-grid top-picture top-cts top-route top-eco-clock top-eco-route top-eco \
-  top-eco-final-clock top-eco-final top-final top-routed-picture \
+  top-eco-final-clock top-eco-final top-eco-swap top-final top-routed-picture \
   top-clean FORCE
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -77,13 +79,14 @@ top-eco-route: $(TOP_BUILD)/eco_route.odb
 top-eco: $(TOP_BUILD)/eco.odb
 top-eco-final-clock: $(TOP_BUILD)/eco_final_clock.odb
 top-eco-final: $(TOP_BUILD)/eco_final.odb
+top-eco-swap: $(TOP_BUILD)/eco_swap.odb
 top-final: $(TOP_BUILD)/final/6_final.odb
 top-routed-picture: $(TOP_BUILD)/routed.png
 
 # Rewrite a stage's stamp only when the hash of its inputs changes
 $(TOP_STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(abspath $(ENGINE_LEF) $(ENGINE_LIB)) $(TOP_DONT_USE_SYNTH) $(TOP_DONT_USE) $(if $(filter cts route eco-clock eco-route eco final,$*),$(abspath $(ENGINE_FAST_LIB)) $(FLOW_HOME))$(if $(filter eco-final-clock eco-final,$*),$(abspath $(ENGINE_FAST_LIB) $(ENGINE_TYPICAL_LIB)) $(FLOW_HOME))"; \
+	@{ echo "$(abspath $(ENGINE_LEF) $(ENGINE_LIB)) $(TOP_DONT_USE_SYNTH) $(TOP_DONT_USE) $(if $(filter cts route eco-clock eco-route eco final,$*),$(abspath $(ENGINE_FAST_LIB)) $(FLOW_HOME))$(if $(filter eco-final-clock eco-final eco-swap,$*),$(abspath $(ENGINE_FAST_LIB) $(ENGINE_TYPICAL_LIB)) $(FLOW_HOME))"; \
 	  sha256sum $(TOP_INPUTS.$*) | cut -c1-64; } \
 	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "pfe_top: $* inputs changed"; fi
@@ -100,6 +103,7 @@ $(TOP_STAMPS)/eco-route.hash: $(TOP_INPUTS.eco-route)
 $(TOP_STAMPS)/eco.hash: $(TOP_INPUTS.eco)
 $(TOP_STAMPS)/eco-final-clock.hash: $(TOP_INPUTS.eco-final-clock)
 $(TOP_STAMPS)/eco-final.hash: $(TOP_INPUTS.eco-final)
+$(TOP_STAMPS)/eco-swap.hash: $(TOP_INPUTS.eco-swap)
 $(TOP_STAMPS)/final.hash: $(TOP_INPUTS.final)
 $(TOP_STAMPS)/routed-picture.hash: $(TOP_INPUTS.routed-picture)
 
@@ -221,11 +225,24 @@ $(TOP_BUILD)/eco_final.odb: $(TOP_STAMPS)/eco-final.hash
 	done
 	@grep -h '^eco_final:' $(TOP_BUILD)/eco_final/fix_fix.log | tail -8
 
+# Flavour swaps on the final ECO's routed database, read at SS, TT and FF on
+# its extracted wires, for the misses that its route left; no new routing
+$(TOP_BUILD)/eco_swap.odb: $(TOP_STAMPS)/eco-swap.hash
+	@echo "pfe_top: flavour swap ECO"
+	mkdir -p $(TOP_BUILD)/eco_swap
+	for step in extract swap; do \
+	  $(ECO_FINAL_ENV) ECO_WORK=$(abspath $(TOP_BUILD)/eco_swap) ECO_STEP=$$step ECO_ODB=$(abspath $(TOP_BUILD)/eco_final.odb) \
+	  ECO_SPEF=$(abspath $(TOP_BUILD)/eco_swap/final.spef) ECO_OUT=$(abspath $@) \
+	  openroad -exit -no_init -threads $(TOP_CORES) flow/pfe_top/eco_swap.tcl > $(TOP_BUILD)/eco_swap/swap_$$step.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/eco_swap/swap_$$step.log; exit 1; }; \
+	done
+	@grep -h '^eco_swap:' $(TOP_BUILD)/eco_swap/swap_swap.log | tail -8
+
 # Fill, extraction, final report and GDS with the engines merged in
 $(TOP_BUILD)/final/6_final.odb: $(TOP_STAMPS)/final.hash
 	@echo "pfe_top: final report and GDS"
 	@test -f $(ENGINE_GDS) || { echo "pfe_top: engine GDS $(ENGINE_GDS) is missing"; exit 1; }
-	cp $(TOP_BUILD)/eco_final.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_BUILD)/eco_swap.odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS_LAYOUT) clean_finish
 	$(TOP_ORFS_LAYOUT) do-final
 	$(TOP_ORFS_LAYOUT) do-gds

@@ -489,9 +489,13 @@ if {$step eq "fix"} {
   # buffer ECO split only nets of two loads or more, and put the buffer at
   # the loads' centre, where the long wire stays in front of it. Here the
   # buffer stands halfway between the driver and the centre of the loads
-  # beyond the middle one, so that each half carries half the wire.
-  # A buffer halfway between the driver and the centre of the loads beyond
-  # the middle one
+  # beyond half the farthest load's distance, so that each half carries
+  # half the wire. The first run of this step at 80%
+  # took the farther half of the loads, and on a net of two loads in
+  # different directions (net8382, a BUFx5 in the north strip with one
+  # load 152 um south-west and one 180 um south-east) the buffer took the
+  # one, the driver kept the other, and sign-off read 538.5 ps at the
+  # other after the route (top_route_13, fix step of commit f721787).
   # Clock-gate enables are not split so: in this step's first run on
   # top_route_11's clock step, four enable nets were split halfway in front
   # of the gates within 20 ps of setup, and g_port[2].u_north's head gate
@@ -513,7 +517,13 @@ if {$step eq "fix"} {
     if {![llength $loads]} {
       return 0
     }
-    set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    set reach [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 0}]]
+    set far {}
+    foreach load $loads {
+      if {[lindex $load 0] >= $reach / 2.0} {
+        lappend far $load
+      }
+    }
     set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far])}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far])}]
     set x [expr {($x + $x0) / 2.0 / $dbu}]
