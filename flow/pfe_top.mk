@@ -238,14 +238,16 @@ $(TOP_BUILD)/eco_swap.odb: $(TOP_STAMPS)/eco-swap.hash
 	done
 	@grep -h '^eco_swap:' $(TOP_BUILD)/eco_swap/swap_swap.log | tail -8
 
-# Fill, extraction, final report and GDS with the engines merged in
+# Fill, extraction, final report and GDS with the engines merged in; the
+# flavour swap stage may have placed SLVT cells, whose views join here
+TOP_FINAL_VT = LVT RVT SLVT
 $(TOP_BUILD)/final/6_final.odb: $(TOP_STAMPS)/final.hash
 	@echo "pfe_top: final report and GDS"
 	@test -f $(ENGINE_GDS) || { echo "pfe_top: engine GDS $(ENGINE_GDS) is missing"; exit 1; }
 	cp $(TOP_BUILD)/eco_swap.odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS_LAYOUT) clean_finish
-	$(TOP_ORFS_LAYOUT) do-final
-	$(TOP_ORFS_LAYOUT) do-gds
+	$(TOP_ORFS_LAYOUT) ASAP7_USE_VT="$(TOP_FINAL_VT)" do-final
+	$(TOP_ORFS_LAYOUT) ASAP7_USE_VT="$(TOP_FINAL_VT)" do-gds
 	mkdir -p $(@D)
 	cp $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc) $(@D)/
 	@grep -h '^top_report:' $(TOP_LOGS)/6_report.log

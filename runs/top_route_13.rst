@@ -110,3 +110,95 @@ clock-stage output (``make -o ... top-final TOP_CORES=14``, from 19:53)::
 
 Its detailed route was in its 12th iteration at 21:05, when the run was
 stopped before the session's end; no routed figure exists for it.
+
+Fix step of commit ec45508, dry run with its skipped endpoints
+--------------------------------------------------------------
+
+In the next session the same fix step ran again as a dry run (six
+threads, stopped before the legalization) with a line for each endpoint
+that it left for want of setup room. Besides 19 engine inputs at 15.5
+to 16.3 ps of hold at FF (against their 27 ps target) it left 30 of
+north port 0's ``out_data`` registers at -0.5 to +11.7 ps at FF. Their
+worst hold paths in the first round ran from ``skid_data`` and got
+buffers there; in the second round the worst ran from the ports
+(``st_data[52]``: 54.8 ps of setup at SS, -0.5 ps of hold at FF), whose
+pins the first round had never read, and the step gave a pin first read
+after the first round no room. The one setup miss after the first round
+(-11.9 ps at ``g_port[1].u_north`` ``out_data[11]``, from ``st_data[139]``)
+had one hold buffer on it, at its D pin, on nets without wires.
+
+Fix step of commit f721787
+--------------------------
+
+Commit f721787 reads every cell input's setup slack before the step's
+edits, puts a path's buffers at its pin with the most room, and caps the
+other pins of the path at what is left there; slew splits start at 80% of
+the limit. Its dry run ended at setup 0.0 ps at SS (latch paths at 0.0
+aside, nothing negative) and hold +3.4 ps at FF before the route, with
+23 endpoints under the 12 ps target and without room, all north port 0
+``out_data`` registers and two scan inputs at +3.4 to +11.7 ps at FF.
+
+The routed run (the fix step, then the final stage, in the copy of the
+build folder at six threads, 22:19 to 23:50)::
+
+   eco_final: 219 slew buffers
+   eco_final: hold round 0, 1213 endpoints under target, 1719 buffers at 1207 pins, 2 endpoints without setup room setup / hold (ps) slow 0.0 / 13.9, typical 0.0 / 12.6, fast 0.0 / -4.9; 0 pins over the slew limit
+   eco_final: 1790 hold buffers
+   top_report: final timing (ps) setup_slow -17.6, tns_slow -71.8, hold_slow -5.8, hold_tns_slow -6.1, setup_fast 0.0, tns_fast 0.0, hold_fast 4.1, hold_tns_fast 0.0
+
+Sign-off's timing checks (``signoff run ... --only timing -D
+top=<copy>``) read the same: setup -17.6 ps at SS at 9 endpoints, the
+worst the head-gate enables of north port 0's spine branch (+10.5 ps on
+the clock step's wires), hold -5.8 ps at SS in func and shift at a scan
+input of north port 0's ``skid_data[55]`` (+19.1 ps before), and 4 pins
+over the slew limit, the worst 538.5 ps. ``out_data[140]``, -51.9 ps in
+top_route_14, no longer misses. Read in a probe session against the
+clock step's wires:
+
+- The spine branch of north port 0 came out of the route 14.5 ps earlier
+  at SS (the head gate's clock pin from 819.3 to 804.9 ps, the launching
+  ``out_data[46]`` from 852.1 to 837.6 ps). The step keeps the clock
+  nets' wires, but the detailed router moves kept wires while it mends
+  its violations. The data path into the head gate came out 13.6 ps
+  slower.
+- 19 slew splits had a register as driver, and the step counted the
+  driver as changed, so those registers' clock nets were routed again;
+  neither of the branches above was among them.
+- The slew miss of 538.5 ps is at ``g_port[1].u_spine/_330_/A2`` on
+  ``net8382``: a BUFx5 in the north strip with one load 152 um to the
+  south-west and one 180 um to the south-east. The split took the
+  farther half of the loads (the one), so the driver kept a long wire to
+  the other and a second one to the new buffer. Commit f502601 puts every
+  load beyond half the farthest one's distance behind the buffer.
+
+Flavour swap stage on that route
+--------------------------------
+
+Commit f502601 adds a last stage, ``eco_swap`` (``flow/pfe_top/eco_swap.tcl``),
+which mends on the routed database by flavour swaps alone. On the fix
+step's output above, through the final stage and sign-off's timing
+checks, each run its own:
+
+=====================================  ==============  ============================  ===============
+Swap stage                             Swaps           Sign-off setup at SS          Sign-off hold
+=====================================  ==============  ============================  ===============
+RVT to LVT only (the top's database    25 faster,      -7.5 ps, 4 endpoints (north   met at every
+has no SLVT masters)                   3 slower        port 0's head gate from       corner
+                                                       ``st_valid[0]``)
+with SLVT masters read in              107 faster,     met                           -1.3 ps at SS
+                                       3 slower                                      (``st_valid[2]``
+                                                                                     into a skid-gate
+                                                                                     enable of north
+                                                                                     port 2)
+and no faster cell with under 15 ps    100 faster,     met                           met (+2.7 ps at
+of hold slack at any corner            3 slower                                      SS)
+=====================================  ==============  ============================  ===============
+
+The second run's GDS, with SLVT cells merged in by the final stage, passes
+sign-off's LVS check. Its hold miss was a path that a setup swap made
+faster, hence the third run's guard. In the third run sign-off's slack
+check passes every item, setup and hold in func and shift at SS, TT and
+FF, and fails only on the pending row that no longer fails; its clocks,
+corners, parasitics, constraints, exceptions and SDC checks pass, and its
+slew check keeps the 4 pins of the fix step's route above. These are
+timing checks on a copy of the build folder, not a whole sign-off run.

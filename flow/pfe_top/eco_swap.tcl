@@ -8,8 +8,7 @@
 # a scan input into north port 0 (+19.1 ps). A flavour swap keeps every
 # footprint and pin, so this stage mends such misses without a new route:
 # cells on missing setup paths become one flavour faster (RVT to LVT, LVT
-# to SLVT where the database has SLVT masters; the top's has LVT and RVT
-# only), and on each missing hold path,
+# to SLVT), and on each missing hold path,
 # at any corner, the cell whose paths have the most setup slack (at least
 # ECO_SWAP_HOLD_ROOM) becomes one flavour slower. Every choice rests on the
 # slacks read at the start of its round.
@@ -37,6 +36,15 @@ foreach {corner tag} $corners {
 }
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
+
+# The top is built from LVT and RVT cells, and SLVT masters join its
+# database here: with LVT the fastest flavour, this stage's first run
+# left setup at -7.4 ps on paths already all LVT. The final stage then
+# merges their layouts (pfe_top.mk).
+if {$::env(ECO_STEP) eq "swap" && [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] eq "NULL"} {
+  read_lef -library $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  puts "eco_swap: SLVT masters read"
+}
 
 if {$::env(ECO_STEP) eq "extract"} {
   define_process_corner -ext_model_index 0 X
@@ -110,8 +118,13 @@ proc faster {cell} {
   }
   return ""
 }
+# A cell whose paths have less than ECO_SWAP_HOLD_GUARD of hold slack at
+# some corner stays as it is: in this stage's second run, with SLVT, the
+# setup swaps made one hold path at SS faster, which the hold swaps then
+# left at -1.4 ps.
+set swap_hold_guard [setting ECO_SWAP_HOLD_GUARD 15.0]
 proc swap_setup_round {} {
-  global swap_setup
+  global swap_setup swap_hold_guard
   set cells {}
   foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
       -endpoint_path_count 4 -slack_max $swap_setup] {
@@ -120,7 +133,9 @@ proc swap_setup_round {} {
   set changed 0
   foreach cell [lsort -unique $cells] {
     set master [faster $cell]
-    if {$master ne ""} {
+    set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+    set hold [get_property $output slack_min]
+    if {$master ne "" && ($hold eq "" || $hold >= $swap_hold_guard)} {
       replace_cell $cell $master
       incr changed
     }
