@@ -23,15 +23,24 @@ def escaped(name):
 FLOP_PIN = "@FLOP_PIN@"
 
 
+def name_pattern(name):
+    """An instance name as a SPEF writes it, with or without escapes."""
+    return "".join(re.escape(char) if re.match(r"[A-Za-z0-9_]", char) else r"\\?" + re.escape(char) for char in name)
+
+
 def spef_pattern(name, pin):
     """A flop pin as a SPEF writes it, with or without escapes."""
-    parts = [re.escape(char) if re.match(r"[A-Za-z0-9_]", char) else r"\\?" + re.escape(char) for char in name]
-    return re.compile("".join(parts) + ":" + pin + r"(?=\s)")
+    return re.compile(name_pattern(name) + ":" + pin + r"(?=\s)")
 
 
 def move_spef_pin(spef, flop, pin, new_pin, added):
     """Hand the flop pin's node on its old net to the chain's first cell."""
     match = spef_pattern(flop, pin).search(spef)
+    if match is None:
+        # A SPEF with a name map writes the pin by the name's index
+        mapped = re.search(r"^\*(\d+) " + name_pattern(flop) + r"\s*$", spef, re.M)
+        if mapped is not None:
+            match = re.compile(r"\*" + mapped.group(1) + ":" + pin + r"(?=\s)").search(spef)
     if match is None:
         raise SystemExit(f"netlist_edit: {flop}:{pin} not found in the parasitics")
     token = match.group(0)
