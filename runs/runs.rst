@@ -127,9 +127,15 @@ Records
   build folder; a first fix run that split clock-gate enables read -52.0
   ps, the second -50.9 ps at one over-buffered endpoint; hold met; not
   signed off; a third fix run, of commit ec45508, was stopped before its
-  route ended.
+  route ended. In the next session the fix step of commit f721787 and
+  the flavour swap stage of commit 7e12fb7 ran on the same clock step:
+  sign-off's slack check passes every item there (timing checks only),
+  and four slew pins stay from the fix step's slew splits.
 - `top_route_14 <top_route_14.rst>`_: the build folder's top made again by
   make on engine_route_7's views from the clock ECO, through the same
   stages; hold met at every corner, clocks pass, setup -51.9 ps at one
   endpoint over-buffered for hold, two slew pins at 322.6 ps; recorded
   sign-off run.
+- `top_route_15 <top_route_15.rst>`_: the build folder's top made again by
+  make from placement on engine_route_7's views, since the placement and
+  route stages now hash them.

@@ -27,36 +27,35 @@ not.
   +4.7 ps at SS, hold +3.1 ps at FF, static drop within the 0.6% share.
   It is the engine in the build folder and the one the top's sign-off
   run times and merges.
-- The top is not signed off. top_route_14 is the top in the build folder,
-  made again by `make` on engine_route_7's views from the clock ECO on
-  (synthesis, floorplan and clock tree gave the same files, so
-  top_route_11's placement and route were kept), through the final ECO
-  stages of commits ec65654 and dae7834 (runs/top_route_14.rst). The final
-  clock stage now keeps port registers within the port window at FF and
-  delays a clock gate first by making the LVT delay buffers of its own
-  chain RVT; the fix stage walks each hold path back to where setup has
-  room. Its recorded sign-off run (`signoff run signoff/pfe_top.toml
-  --record`, from the checkout at commit dae7834) ends in SIGNOFF FAIL
-  with 26 checks passing (failed: clocks; open: slack, electrical). Hold
-  is met at SS, TT and FF (+13.3 / +13.8 / +6.5 ps; -19.0 ps at FF in
-  top_route_12), the clocks check's items pass (it fails only on the stale
-  pending row that expected its miss, now removed), and IR (0.97% VDD /
-  1.28% VSS), LVS, DRC (583 of the die's 2,912 windows, as the tool draws
-  them), coverage, mutants, equivalence, gate-level simulation and the
-  bench pass. Of its own checks, the hierarchy's clock skew (97.2 ps at
-  SS, within 100 ps at every corner for the first time), channels, VT
-  share, reset, scan shift and assembled IR pass; flat timing fails (setup
-  -69.0 ps at SS at the same endpoint as sign-off's worst, hold -1.3 ps at
-  SS at one engine output). Open: setup at SS at three endpoints (-51.9 ps
-  at north port 2's `out_data[140]`, where the fix step's second hold
-  round over-buffered a pin whose wire it could not see; -3.9 and -3.4 ps
-  at two others) and two pins 2.6 ps over the 320 ps slew limit at SS. The
-  fix step now reads each pin's setup room once on extracted wires (commit
-  ec45508, dry run only, not yet routed). top_route_13, the same stages on
-  top_route_11's own build in a copy of the build folder, read -50.9 ps at
-  the same endpoint (runs/top_route_13.rst). The placement and route
-  stages now hash the engine's views, which they read, so `make` redoes
-  the top from placement.
+- The top is not signed off. Its last recorded sign-off run is
+  top_route_14's (`signoff run signoff/pfe_top.toml --record`, from the
+  checkout at commit dae7834; runs/top_route_14.rst): SIGNOFF FAIL with 26
+  checks passing. Hold is met at SS, TT and FF (+13.3 / +13.8 / +6.5 ps),
+  the clocks check's items pass, and IR (0.97% VDD / 1.28% VSS), LVS, DRC,
+  coverage, mutants, equivalence, gate-level simulation and the bench
+  pass; setup misses at three endpoints (-51.9 ps at north port 2's
+  `out_data[140]`, over-buffered for hold) and two pins stand 2.6 ps over
+  the 320 ps slew limit. Its own checks: the hierarchy's clock skew (97.2
+  ps at SS), channels, VT share, reset, scan shift and assembled IR pass;
+  flat timing, now with the port reference taken from the top's own
+  registers as the specification counts it, reads what sign-off reads
+  (setup -51.9 ps at the same three endpoints) and hold -1.3 ps at SS at
+  one engine output into the spine.
+- The top's last stages changed after that run and were tried on
+  top_route_13's clock step, in a copy of the build folder
+  (runs/top_route_13.rst). The fix step reads every pin's setup room
+  before its edits and puts each hold path's buffers where the room is
+  (commit f721787); a new last stage, `eco_swap`, mends by flavour swaps
+  alone, on the routed database, what that step's route moves (commits
+  f502601, 7e12fb7). With both, sign-off's slack check passes every item
+  on that copy (setup met, hold +2.7 ps at SS; timing checks only, not a
+  whole run), and its slew check still reads four pins from the fix
+  step's slew splits, whose placement commit f502601 changed.
+- The build folder is being rebuilt by `make` from placement as
+  top_route_15 (runs/top_route_15.rst), since the placement and route
+  stages now hash the engine's views. Its final layout is not yet
+  recorded here; the build folder's final files are still top_route_14's
+  until its final stage runs.
 
 The last full run of `make signoff` is make_signoff_2, in a clean checkout
 of commit 82f227a (engine_route_2, top_route_7): 16 of its 21 steps passed
@@ -83,7 +82,7 @@ OCV unless a corner is given.
 | Engine hold slack, SS / FF | >= 0 ps | +11.5 ps / +3.1 ps | engine_route_7 sign-off | d9d80ab |
 | Top setup slack, SS | >= 0 ps | -51.9 ps, `st_slot[23]` into north port 2's `out_data[140]`, over-buffered for hold; 3 endpoints, the others -3.9 and -3.4 ps (open; top_route_12: -5.1 ps, top_route_11: -25.6 ps, top_route_8: -139.1 ps) | top_route_14 recorded sign-off | dae7834 |
 | Top hold slack, SS / TT / FF | >= 0 ps | +13.3 / +13.8 / +6.5 ps (top_route_12: met / met / -19.0 ps, top_route_11: met / -2.1 / -6.5 ps) | top_route_14 recorded sign-off | dae7834 |
-| Flat setup / hold across the hierarchy | >= 0 ps | setup -69.0 ps SS, 60 endpoints (the worst north port 2's `out_data[140]`, as in sign-off; the flat run's port reference is later than sign-off's); hold -1.3 ps at SS at one engine output into the spine, TT and FF met (open; top_route_12: setup -30.2 ps, hold -19.0 ps at FF; make_signoff_2: -167.2 ps and -49.8 ps) | top_route_14, `make final-timing` | dae7834 |
+| Flat setup / hold across the hierarchy | >= 0 ps | setup -51.9 ps SS at the 3 endpoints that sign-off reads, with the port reference from the top's own registers (commit e5c878a; -69.0 ps at 60 endpoints with a reference register inside an engine); hold -1.3 ps at SS at one engine output into the spine, TT and FF met (+4.3 / +3.1 ps) (open; top_route_12: setup -30.2 ps, hold -19.0 ps at FF; make_signoff_2: -167.2 ps and -49.8 ps) | top_route_14, `make final-timing` | e5c878a |
 | North stream ports, input delay | 500 ps | constrained; `st_slot[23]` into north port 2's `out_data[140]` misses setup by 51.9 ps (open; top_route_12: the enables of north port 0's skid gates, -5.1 ps) | top_route_14 sign-off | dae7834 |
 | South candidate port, output delay | 450 ps | met, worst output path +26.4 ps | top_route_7 | 82f227a |
 | Stream beat to first candidate | <= 8 cycles | 6 cycles at the engine's ports | bench_1 | 480171a |
@@ -159,13 +158,16 @@ project measures:
 - The top's setup: -51.9 ps at SS at north port 2's `out_data[140]`,
   over-buffered for hold by the fix step's second round, which read the
   pin's setup on unrouted new nets; -3.9 and -3.4 ps at two other
-  endpoints (top_route_14). The fix step now reads each pin's room once
-  on extracted wires (commit ec45508); its dry run leaves hold at FF about
-  -3 ps before the route at endpoints without setup room, so it trades the
-  setup miss for a small hold miss until a cheaper hold element (SLVT) is
-  tried.
+  endpoints (top_route_14). On top_route_13's clock step, the changed fix
+  step and the flavour swap stage pass sign-off's slack check (timing
+  checks only); no build folder top has yet been signed off with them.
 - The top's data slew: two pins at 322.6 ps at SS against 320 ps in
   top_route_14 (one at 328.5 ps in top_route_12, 19 pins in top_route_11).
+  The fix step's splits at 80% of the limit left four pins on
+  top_route_13's clock step, the worst 538.5 ps, where a split took one
+  of two loads that lay in different directions; the splits now take
+  every load beyond half the farthest one's distance, not yet seen
+  after a route.
 - The top's global route keeps about 3,700 overflows (3,720 in top_route_10, whose global route top_route_12 and top_route_14 keep), 97% of them at the
   router in the spine's centre where the eight ports' beats converge
   (runs/top_grt_2.rst); the detailed routes end with no violation.
@@ -173,17 +175,19 @@ project measures:
   scan inputs, and 53.4 ps more at two reset inputs, than flat timing of
   the same netlists (`make handoff-check`, runs/handoff_2.rst, on older
   builds).
-- Flat timing on top_route_14 (`make final-timing`): setup -69.0 ps at
-  SS at the same over-buffered endpoint and 59 others, whose port
-  reference is later than sign-off's, and hold -1.3 ps at SS at one
-  engine output into the spine, which the engine's view reads as met.
+- Flat timing on top_route_14 (`make final-timing`): setup -51.9 ps at
+  SS at the three endpoints that sign-off reads, and hold -1.3 ps at SS
+  at one engine output into the spine, which the engine's view reads as
+  met. The fix step now gives paths from an engine's output the engine's
+  hold margin (15 ps), not yet seen after a route in flat timing.
 - The engine's buffer ECO does not repeat exactly at a fixed thread
   count (engine_route_7 against engine_route_6), so a rebuild from
   committed files gives an equally routed but different engine.
 - The top in the build folder (top_route_14) was made by `make` on
   engine_route_7's views from the clock ECO on, but its placement and
   route came from engine_route_6's, since those stages did not hash the
-  views; they now do, so `make` redoes the top from placement.
+  views; they now do, and top_route_15, the top made again from
+  placement, has not yet reached its final layout.
 
 ## Release 1.0
 
