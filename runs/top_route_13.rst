@@ -202,3 +202,29 @@ FF, and fails only on the pending row that no longer fails; its clocks,
 corners, parasitics, constraints, exceptions and SDC checks pass, and its
 slew check keeps the 4 pins of the fix step's route above. These are
 timing checks on a copy of the build folder, not a whole sign-off run.
+
+Fix step, flavour swaps and final stage of commit 7e12fb7
+---------------------------------------------------------
+
+The whole of the committed last stages (fix step with the slew splits of
+commit f502601, flavour swap stage, final stage) on the same clock step,
+by ``make -o <clock step> TOP_BUILD=<copy> <final>`` at six threads
+(01:22 to 03:01), then sign-off's timing checks (``--only timing``)::
+
+   eco_final: hold round 0, 1213 endpoints under target, 1719 buffers at 1207 pins, 2 endpoints without setup room setup / hold (ps) slow 0.0 / 13.9, typical 0.0 / 12.6, fast 0.0 / -4.9; 0 pins over the slew limit
+   eco_final: 1791 hold buffers
+   eco_swap: routed setup / hold (ps) slow -22.6 / -7.6, typical 0.0 / 6.9, fast 0.0 / 5.4; 0 pins over the slew limit
+   eco_swap: swap setup round 0, 106 cells one flavour faster setup / hold (ps) slow 0.0 / -7.6, typical 0.0 / 6.9, fast 0.0 / 5.4; 0 pins over the slew limit
+   eco_swap: swap hold round 0, 3 cells one flavour slower setup / hold (ps) slow 0.0 / 0.9, typical 0.0 / 6.9, fast 0.0 / 5.4; 0 pins over the slew limit
+   eco_swap: 109 flavour swaps
+   top_report: final timing (ps) setup_slow 0.0, tns_slow 0.0, hold_slow 0.9, hold_tns_slow 0.0, setup_fast 0.0, tns_fast 0.0, hold_fast 5.4, hold_tns_fast 0.0
+
+Sign-off's slack check passes all 30 items (setup met in func and shift
+at SS, TT and FF; hold +0.9 ps at SS, its worst), its electrical check
+all 13 (no pin over the slew limit), and its parasitics, corners,
+clocks, constraints, exceptions and SDC checks pass; the two checks fail
+only on the pending rows of top_route_14's misses, which no longer fail
+here. This is the first route of the top's last stages with no timing or
+slew miss in sign-off's timing checks. It is a copy of the build folder
+on top_route_11's placement, and only the timing checks ran; the hold
+margin at SS is 0.9 ps.

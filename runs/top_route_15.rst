@@ -29,3 +29,29 @@ The global route ends with 3,276 overflows (top_route_10: 3,720), 2,375
 of them on M6, and the detailed route (55 minutes at eight threads) with
 no violation. top_route_11's global route read -57.8 ps before its
 repair and -51.3 ps after it; this one reads -71.6 and -70.4 ps.
+
+Final clock and fix steps
+-------------------------
+
+The clock step (commit f721787's script) on the timing ECO's routed
+database::
+
+   eco_final: routed setup / hold (ps) slow -16.1 / 7.4, typical 0.0 / 7.3, fast 0.0 / -1.0; 10 pins over the slew limit
+   eco_final: registers at SS: engines 893.8 to 971.8 ps after the engine step, top 881.3 to 957.7 ps (mean 922.6 ps); window 891.8 to 971.8 ps; top mean at FF 558.7 ps
+   eco_final: 6 clock buffers added in front of 6 engines and 0 register groups, 0 taken out, 45 delay buffers made RVT in front of 19 groups
+
+North port 0's head gates (enable setup -11.4 to -9.8 ps) got three or
+four of their eight LVT delay buffers made RVT; engines 0, 2, 3, 4, 6 and
+7 one stage each (engines 1 and 5 stood latest at 677 ps). The fix step
+on the clock step's extracted wires, before its route::
+
+   eco_final: routed setup / hold (ps) slow -17.3 / 2.4, typical 0.0 / 7.8, fast 0.0 / -7.4; 9 pins over the slew limit
+   eco_final: setup repair changed 7 cells
+   eco_final: 219 slew buffers
+   eco_final: hold round 0, 1030 endpoints under target, 1355 buffers at 1026 pins, 0 endpoints without setup room setup / hold (ps) slow 0.0 / 15.8, typical 0.0 / 13.7, fast 0.0 / -1.1; 0 pins over the slew limit
+   eco_final: hold round 2, 1 endpoints under target, 2 buffers at 1 pins, 0 endpoints without setup room setup / hold (ps) slow 0.0 / 15.8, typical 0.0 / 14.0, fast 0.0 / 12.0; 0 pins over the slew limit
+   eco_final: 1400 hold buffers
+
+Every endpoint reached the hold target (12 ps, 27 ps at and from the
+engines' pins) with setup room left, and no pin stood over the slew
+limit, before the route of every net that ends the step.

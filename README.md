@@ -47,10 +47,11 @@ not.
   before its edits and puts each hold path's buffers where the room is
   (commit f721787); a new last stage, `eco_swap`, mends by flavour swaps
   alone, on the routed database, what that step's route moves (commits
-  f502601, 7e12fb7). With both, sign-off's slack check passes every item
-  on that copy (setup met, hold +2.7 ps at SS; timing checks only, not a
-  whole run), and its slew check still reads four pins from the fix
-  step's slew splits, whose placement commit f502601 changed.
+  f502601, 7e12fb7). With the stages of commit 7e12fb7, sign-off's slack
+  and electrical checks pass every item on that copy (setup met, hold
+  +0.9 ps at SS its worst, no pin over the slew limit), as do its clocks,
+  corners, parasitics, constraints, exceptions and SDC checks; only the
+  timing checks ran there, not a whole sign-off run.
 - The build folder is being rebuilt by `make` from placement as
   top_route_15 (runs/top_route_15.rst), since the placement and route
   stages now hash the engine's views. Its final layout is not yet
@@ -159,15 +160,16 @@ project measures:
   over-buffered for hold by the fix step's second round, which read the
   pin's setup on unrouted new nets; -3.9 and -3.4 ps at two other
   endpoints (top_route_14). On top_route_13's clock step, the changed fix
-  step and the flavour swap stage pass sign-off's slack check (timing
-  checks only); no build folder top has yet been signed off with them.
+  step and the flavour swap stage pass sign-off's slack and electrical
+  checks (timing checks only, hold +0.9 ps at SS); no top in the build
+  folder has yet been signed off with them.
 - The top's data slew: two pins at 322.6 ps at SS against 320 ps in
   top_route_14 (one at 328.5 ps in top_route_12, 19 pins in top_route_11).
   The fix step's splits at 80% of the limit left four pins on
   top_route_13's clock step, the worst 538.5 ps, where a split took one
   of two loads that lay in different directions; the splits now take
-  every load beyond half the farthest one's distance, not yet seen
-  after a route.
+  every load beyond half the farthest one's distance, and on the same
+  clock step left no pin over the limit (timing checks only).
 - The top's global route keeps about 3,700 overflows (3,720 in top_route_10, whose global route top_route_12 and top_route_14 keep), 97% of them at the
   router in the spine's centre where the eight ports' beats converge
   (runs/top_grt_2.rst); the detailed routes end with no violation.
