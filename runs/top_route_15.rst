@@ -55,3 +55,47 @@ on the clock step's extracted wires, before its route::
 Every endpoint reached the hold target (12 ps, 27 ps at and from the
 engines' pins) with setup room left, and no pin stood over the slew
 limit, before the route of every net that ends the step.
+
+Route, flavour swaps and final stage
+------------------------------------
+
+The fix step's route ended without a violation (the 16th iteration).
+The flavour swap stage, on that route's extracted wires::
+
+   eco_swap: routed setup / hold (ps) slow -4.8 / 15.1, typical 0.0 / 12.5, fast 0.0 / -12.4; 1 pins over the slew limit
+   eco_swap: swap setup round 0, 109 cells one flavour faster setup / hold (ps) slow 0.0 / 15.1, typical 0.0 / 12.5, fast 0.0 / -12.4; 1 pins over the slew limit
+   eco_swap: swap hold round 0, 2 cells one flavour slower setup / hold (ps) slow 0.0 / 15.1, typical 0.0 / 12.5, fast 0.0 / -3.5; 1 pins over the slew limit
+   eco_swap: 111 flavour swaps
+   top_report: final timing (ps) setup_slow 0.0, tns_slow 0.0, hold_slow 15.1, hold_tns_slow 0.0, setup_fast 0.0, tns_fast 0.0, hold_fast -3.5, hold_tns_fast -3.5
+   top_report: final 39944 cells, cell area 5534 um2, utilization 86.8%
+
+Sign-off's timing checks on it (``signoff run signoff/pfe_top.toml
+--only timing``; SIGNOFF PARTIAL, as ``--only`` gives): setup is met in
+func and shift at SS, TT and FF; hold misses at FF by 3.5 ps at one
+endpoint, north port 3's ``out_data[137]`` into the spine's
+``skid_data[137]`` (QN, an INVx1 and an AND2x2, all RVT already, so no
+flavour swap can slow it); one pin stands over the slew limit at SS,
+``place7639/A`` at 335.9 ps; the clocks, corners, parasitics,
+constraints, exceptions and SDC checks pass. The hold miss needs a
+buffer, which only a stage with a route can add.
+
+Slew swap
+---------
+
+The flavour swap stage then also made the driver of each net with a pin
+over the slew limit one flavour faster (``flow/pfe_top/eco_swap.tcl``, committed with this
+record), and
+``make`` redid the swap and final stages::
+
+   eco_swap: slew, 1 drivers of nets over the limit, 1 one flavour faster setup / hold (ps) slow 0.0 / 15.1, typical 0.0 / 12.5, fast 0.0 / -3.5; 0 pins over the slew limit
+   eco_swap: 112 flavour swaps
+
+Sign-off's timing checks on the result (``--only timing``, 04:13): the
+electrical check passes all 13 items, no pin over the slew limit; the
+slack check keeps the one hold miss at FF (-3.5 ps, north port 3's
+``out_data[137]`` into the spine's ``skid_data[137]``) and meets setup
+at every corner; the clocks, corners, parasitics, constraints,
+exceptions and SDC checks pass. The run's verdict is SIGNOFF FAIL only
+because the electrical pending row no longer fails; that row is removed.
+No whole sign-off run (DRC, LVS, IR, function) ran on top_route_15.
+The layout picture ``runs/top_routed.png`` is top_route_15's.

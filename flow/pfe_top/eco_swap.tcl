@@ -194,6 +194,48 @@ for {set round 0} {$round < 2} {incr round} {
     break
   }
 }
+# Slew: the driver of each net with a pin over the limit becomes one
+# flavour faster, whose output edge is sharper, unless its paths lack hold
+# slack; in top_route_15 the fix step's route left one pin at 335.9 ps
+# (place7639/A) that the splits before the route had not seen.
+set slew_limit [setting ECO_SLEW_LIMIT 320.0]
+set slew_cells {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ni {input output}} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $slew_limit} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  set driver [[sta::sta_to_db_net $net] getFirstOutput]
+  if {$driver ne "NULL"} {
+    lappend slew_cells "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  }
+}
+set slew_swapped 0
+set slew_cells [lsort -unique $slew_cells]
+foreach name $slew_cells {
+  # A driver that the timer does not find by its name stays as it is
+  set output [get_pins -quiet $name]
+  if {[llength $output] != 1} {
+    puts "eco_swap: slew driver $name not found by the timer, left alone"
+    continue
+  }
+  set cell [get_cells -of_objects $output]
+  set master [faster $cell]
+  set hold [get_property $output slack_min]
+  if {$master ne "" && ($hold eq "" || $hold >= $swap_hold_guard)} {
+    replace_cell $cell $master
+    incr slew_swapped
+  }
+}
+report_state "slew, [llength $slew_cells] drivers of nets over the limit, $slew_swapped one flavour faster"
+
 set swaps 0
 foreach inst [$block getInsts] {
   if {[dict get $masters_before [$inst getName]] ne [[$inst getMaster] getName]} {

@@ -9,7 +9,7 @@ the streams, broadcasts configuration packets and merges the candidates
 into one port. Each engine holds 16 `fakeram_256x64` banks and one
 `fakeram_256x128` context macro, 136 macros in all.
 
-![Routed top (top_route_14), eight engines around the spine, top logic in the strips and channels](runs/top_routed.png)
+![Routed top (top_route_15), eight engines around the spine, top logic in the strips and channels](runs/top_routed.png)
 
 The design is **not signed off** as a whole: the engine is, the top is
 not.
@@ -52,11 +52,17 @@ not.
   +0.9 ps at SS its worst, no pin over the slew limit), as do its clocks,
   corners, parasitics, constraints, exceptions and SDC checks; only the
   timing checks ran there, not a whole sign-off run.
-- The build folder is being rebuilt by `make` from placement as
-  top_route_15 (runs/top_route_15.rst), since the placement and route
-  stages now hash the engine's views. Its final layout is not yet
-  recorded here; the build folder's final files are still top_route_14's
-  until its final stage runs.
+- top_route_15 is the top in the build folder now: `make` made it again
+  from placement on engine_route_7's views (the placement and route
+  stages now hash them), through the changed last stages, at eight
+  threads (runs/top_route_15.rst). Sign-off's timing checks on it
+  (`--only timing`, not a whole run): setup is met in func and shift at
+  SS, TT and FF, no pin is over the slew limit, the clocks, corners,
+  parasitics, constraints, exceptions and SDC checks pass, and hold
+  misses at FF by 3.5 ps at one endpoint (north port 3's `out_data[137]`
+  into the spine, a path of RVT cells that no flavour swap can slow; it
+  needs a buffer and a route). DRC, LVS, IR, the function checks and the
+  own checks other than flat timing have not run on it.
 
 The last full run of `make signoff` is make_signoff_2, in a clean checkout
 of commit 82f227a (engine_route_2, top_route_7): 16 of its 21 steps passed
@@ -72,7 +78,8 @@ its reason.
 
 Figures come from the run and commit that each row names: engine rows
 from engine_route_7's sign-off run and own checks (or engine_route_6's),
-top rows from top_route_14's recorded sign-off run and own checks, then
+top rows from top_route_15's sign-off timing checks where a row names
+it, then from top_route_14's recorded sign-off run and own checks, then
 from top_route_12's where no later run measured them, then top_route_10's, and otherwise from make_signoff_2 on the
 builds of commit 82f227a. Times are at SS (0.63 V, 100 C) with 5%
 OCV unless a corner is given.
@@ -81,8 +88,8 @@ OCV unless a corner is given.
 |---|---|---|---|---|
 | Engine setup slack, SS | >= 0 ps | +4.7 ps (engine_route_6: +14.6 ps) | engine_route_7 sign-off | d9d80ab |
 | Engine hold slack, SS / FF | >= 0 ps | +11.5 ps / +3.1 ps | engine_route_7 sign-off | d9d80ab |
-| Top setup slack, SS | >= 0 ps | -51.9 ps, `st_slot[23]` into north port 2's `out_data[140]`, over-buffered for hold; 3 endpoints, the others -3.9 and -3.4 ps (open; top_route_12: -5.1 ps, top_route_11: -25.6 ps, top_route_8: -139.1 ps) | top_route_14 recorded sign-off | dae7834 |
-| Top hold slack, SS / TT / FF | >= 0 ps | +13.3 / +13.8 / +6.5 ps (top_route_12: met / met / -19.0 ps, top_route_11: met / -2.1 / -6.5 ps) | top_route_14 recorded sign-off | dae7834 |
+| Top setup slack, SS | >= 0 ps | met in func and shift at SS, TT and FF (top_route_14, recorded: -51.9 ps at north port 2's `out_data[140]`, over-buffered for hold; top_route_12: -5.1 ps, top_route_8: -139.1 ps) | top_route_15, sign-off's timing checks only | 7e12fb7 and the slew swap |
+| Top hold slack, SS / TT / FF | >= 0 ps | met at SS and TT, -3.5 ps at FF at one endpoint (open; top_route_14, recorded: +13.3 / +13.8 / +6.5 ps; top_route_12: -19.0 ps at FF) | top_route_15, sign-off's timing checks only | 7e12fb7 and the slew swap |
 | Flat setup / hold across the hierarchy | >= 0 ps | setup -51.9 ps SS at the 3 endpoints that sign-off reads, with the port reference from the top's own registers (commit e5c878a; -69.0 ps at 60 endpoints with a reference register inside an engine); hold -1.3 ps at SS at one engine output into the spine, TT and FF met (+4.3 / +3.1 ps) (open; top_route_12: setup -30.2 ps, hold -19.0 ps at FF; make_signoff_2: -167.2 ps and -49.8 ps) | top_route_14, `make final-timing` | e5c878a |
 | North stream ports, input delay | 500 ps | constrained; `st_slot[23]` into north port 2's `out_data[140]` misses setup by 51.9 ps (open; top_route_12: the enables of north port 0's skid gates, -5.1 ps) | top_route_14 sign-off | dae7834 |
 | South candidate port, output delay | 450 ps | met, worst output path +26.4 ps | top_route_7 | 82f227a |
@@ -156,20 +163,15 @@ Open, each in `signoff/pending` with its figure and cause, except the
 top's global-route overflow and the last two items, which no check of the
 project measures:
 
-- The top's setup: -51.9 ps at SS at north port 2's `out_data[140]`,
-  over-buffered for hold by the fix step's second round, which read the
-  pin's setup on unrouted new nets; -3.9 and -3.4 ps at two other
-  endpoints (top_route_14). On top_route_13's clock step, the changed fix
-  step and the flavour swap stage pass sign-off's slack and electrical
-  checks (timing checks only, hold +0.9 ps at SS); no top in the build
-  folder has yet been signed off with them.
-- The top's data slew: two pins at 322.6 ps at SS against 320 ps in
-  top_route_14 (one at 328.5 ps in top_route_12, 19 pins in top_route_11).
-  The fix step's splits at 80% of the limit left four pins on
-  top_route_13's clock step, the worst 538.5 ps, where a split took one
-  of two loads that lay in different directions; the splits now take
-  every load beyond half the farthest one's distance, and on the same
-  clock step left no pin over the limit (timing checks only).
+- The top's slack: hold -3.5 ps at FF at one endpoint in top_route_15
+  (sign-off's timing checks only), which the route of the fix step moved
+  from its 12 ps target and which no flavour swap can mend; setup is met.
+  top_route_14's recorded run read setup -51.9 ps at SS. No top with the
+  changed last stages has had a whole sign-off run.
+- The top's data slew is within the limit in top_route_15 (sign-off's
+  electrical check, timing checks only): the swap stage made the driver
+  of its one pin over the limit (335.9 ps) faster. top_route_14's
+  recorded run read two pins at 322.6 ps.
 - The top's global route keeps about 3,700 overflows (3,720 in top_route_10, whose global route top_route_12 and top_route_14 keep), 97% of them at the
   router in the spine's centre where the eight ports' beats converge
   (runs/top_grt_2.rst); the detailed routes end with no violation.
