@@ -99,3 +99,28 @@ exceptions and SDC checks pass. The run's verdict is SIGNOFF FAIL only
 because the electrical pending row no longer fails; that row is removed.
 No whole sign-off run (DRC, LVS, IR, function) ran on top_route_15.
 The layout picture ``runs/top_routed.png`` is top_route_15's.
+
+Other checks
+------------
+
+A sign-off run limited to the layout and logic checks (``--only
+placement,macros,grid,routing,antenna,power,ir,lvs,equiv,structure,crossings,size,levels``,
+DRC and the function checks left out for time): LVS, IR (1.09% at most,
+within the top's 1.8% share), routing, power, grid, macros, equivalence,
+structure, crossings, size and levels pass; antenna is not applicable in
+the kit. The placement check fails on one overlap:
+``g_port[0].u_spine/u_buffer/_1052_`` (INVx2_ASAP7_75t_R) over
+``clkdelay_954`` (BUFx4_ASAP7_75t_L). ``check_placement`` on each stage's
+database finds it from the clock ECO stage on (``routed.odb`` is clean,
+``eco_clock.odb`` is not). That stage locks every placed cell, and its
+slew repair (``repair_design -match_cell_footprint``) may then size a
+cell within its footprint class, in place, to a wider master; the
+legalization after it moves only unlocked cells. That is the cause read
+from the script; the repair's own log was not traced. top_route_14's
+placement check passed.
+
+Flat timing (``make final-timing``, on the netlist and parasitics of the
+sign-off timing run): setup is met at SS, TT and FF; hold is +11.5 /
++6.5 ps at SS / TT and -3.5 ps at FF at the endpoint that sign-off reads.
+The hold miss at SS of top_route_14, at an engine output into the spine,
+is gone.

@@ -61,8 +61,13 @@ not.
   parasitics, constraints, exceptions and SDC checks pass, and hold
   misses at FF by 3.5 ps at one endpoint (north port 3's `out_data[137]`
   into the spine, a path of RVT cells that no flavour swap can slow; it
-  needs a buffer and a route). DRC, LVS, IR, the function checks and the
-  own checks other than flat timing have not run on it.
+  needs a buffer and a route). A second run limited to the layout and
+  logic checks passes LVS, IR (1.09%), routing, power, grid, macros,
+  equivalence, structure and crossings, and fails placement on one
+  overlap that the clock ECO stage's slew repair left (a locked cell
+  sized in place). Flat timing meets setup at every corner and reads the
+  same hold miss. DRC, the function checks and the other own checks have
+  not run on it.
 
 The last full run of `make signoff` is make_signoff_2, in a clean checkout
 of commit 82f227a (engine_route_2, top_route_7): 16 of its 21 steps passed
@@ -90,7 +95,7 @@ OCV unless a corner is given.
 | Engine hold slack, SS / FF | >= 0 ps | +11.5 ps / +3.1 ps | engine_route_7 sign-off | d9d80ab |
 | Top setup slack, SS | >= 0 ps | met in func and shift at SS, TT and FF (top_route_14, recorded: -51.9 ps at north port 2's `out_data[140]`, over-buffered for hold; top_route_12: -5.1 ps, top_route_8: -139.1 ps) | top_route_15, sign-off's timing checks only | 7e12fb7 and the slew swap |
 | Top hold slack, SS / TT / FF | >= 0 ps | met at SS and TT, -3.5 ps at FF at one endpoint (open; top_route_14, recorded: +13.3 / +13.8 / +6.5 ps; top_route_12: -19.0 ps at FF) | top_route_15, sign-off's timing checks only | 7e12fb7 and the slew swap |
-| Flat setup / hold across the hierarchy | >= 0 ps | setup -51.9 ps SS at the 3 endpoints that sign-off reads, with the port reference from the top's own registers (commit e5c878a; -69.0 ps at 60 endpoints with a reference register inside an engine); hold -1.3 ps at SS at one engine output into the spine, TT and FF met (+4.3 / +3.1 ps) (open; top_route_12: setup -30.2 ps, hold -19.0 ps at FF; make_signoff_2: -167.2 ps and -49.8 ps) | top_route_14, `make final-timing` | e5c878a |
+| Flat setup / hold across the hierarchy | >= 0 ps | setup met at SS, TT and FF; hold +11.5 / +6.5 ps at SS / TT, -3.5 ps at FF at the endpoint that sign-off reads (open; port reference from the top's own registers since commit e5c878a; top_route_14: setup -51.9 ps, hold -1.3 ps at SS; make_signoff_2: -167.2 ps and -49.8 ps) | top_route_15, `make final-timing` | 9c7f2af |
 | North stream ports, input delay | 500 ps | constrained; `st_slot[23]` into north port 2's `out_data[140]` misses setup by 51.9 ps (open; top_route_12: the enables of north port 0's skid gates, -5.1 ps) | top_route_14 sign-off | dae7834 |
 | South candidate port, output delay | 450 ps | met, worst output path +26.4 ps | top_route_7 | 82f227a |
 | Stream beat to first candidate | <= 8 cycles | 6 cycles at the engine's ports | bench_1 | 480171a |
@@ -179,11 +184,14 @@ project measures:
   scan inputs, and 53.4 ps more at two reset inputs, than flat timing of
   the same netlists (`make handoff-check`, runs/handoff_2.rst, on older
   builds).
-- Flat timing on top_route_14 (`make final-timing`): setup -51.9 ps at
-  SS at the three endpoints that sign-off reads, and hold -1.3 ps at SS
-  at one engine output into the spine, which the engine's view reads as
-  met. The fix step now gives paths from an engine's output the engine's
-  hold margin (15 ps), not yet seen after a route in flat timing.
+- Flat timing on top_route_15 (`make final-timing`): the same hold miss
+  at FF as sign-off's (-3.5 ps); setup met. top_route_14's hold miss at
+  an engine output is gone.
+- The top's placement check fails on top_route_15 by one overlap that
+  the clock ECO stage's slew repair leaves: it sizes a locked cell in
+  place within its footprint class, and the legalization after it moves
+  only unlocked cells. The fix (unlock what the repair sized) means
+  redoing the top from that stage.
 - The engine's buffer ECO does not repeat exactly at a fixed thread
   count (engine_route_7 against engine_route_6), so a rebuild from
   committed files gives an equally routed but different engine.
