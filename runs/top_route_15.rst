@@ -115,8 +115,10 @@ database finds it from the clock ECO stage on (``routed.odb`` is clean,
 ``eco_clock.odb`` is not). That stage locks every placed cell, and its
 slew repair (``repair_design -match_cell_footprint``) may then size a
 cell within its footprint class, in place, to a wider master; the
-legalization after it moves only unlocked cells. That is the cause read
-from the script; the repair's own log was not traced. top_route_14's
+legalization after it moves only unlocked cells. The stage's log shows the
+repair sizing five cells (RSZ-0039, 'Resized 5 instances'); which five
+was not traced. Commit of this record: the stage now unlocks every cell
+that the repair sized before the legalization (not yet run). top_route_14's
 placement check passed.
 
 Flat timing (``make final-timing``, on the netlist and parasitics of the

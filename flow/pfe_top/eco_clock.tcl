@@ -221,9 +221,28 @@ puts "eco_clock: $added buffers added, $removed taken out"
 # buffers are added and cells swapped within their footprint, so that the
 # locked cells keep their places.
 set count_before [llength [$block getInsts]]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
 set repaired [expr {[llength [$block getInsts]] - $count_before}]
 puts "eco_clock: $repaired buffers added by slew repair"
+
+# A cell that the repair sized may be wider than before, and stays locked
+# where it stood: in top_route_15 an INVx2 that it sized in place overlapped
+# a delay buffer of the tree, and sign-off's placement check failed. Such
+# cells are unlocked, so that the legalization below moves them too.
+set sized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+    incr sized
+  }
+}
+puts "eco_clock: $sized cells sized by slew repair, free to move in the legalization"
 if {$added == 0 && $removed == 0 && $repaired == 0} {
   file copy -force $::env(ECO_ODB) $::env(ECO_OUT)
   puts "eco_clock: nothing to change, routed database copied"

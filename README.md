@@ -190,8 +190,8 @@ project measures:
 - The top's placement check fails on top_route_15 by one overlap that
   the clock ECO stage's slew repair leaves: it sizes a locked cell in
   place within its footprint class, and the legalization after it moves
-  only unlocked cells. The fix (unlock what the repair sized) means
-  redoing the top from that stage.
+  only unlocked cells. The stage now unlocks what the repair sized (not
+  yet run), so `make` redoes the top from the clock ECO stage.
 - The engine's buffer ECO does not repeat exactly at a fixed thread
   count (engine_route_7 against engine_route_6), so a rebuild from
   committed files gives an equally routed but different engine.
