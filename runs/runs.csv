@@ -46,4 +46,4 @@ engine_route_7,signoff (SIGNOFF PASS; recorded),+4.7 (signoff SS),0,+3.1 (FF; si
 top_route_12,sign-off without DRC coverage and mutants (slack electrical open; clocks fail at FF),-5.1 (signoff SS),-27 (final report),-19.0 (FF; signoff),3720 (top_route_10's global route),0,5390,5b0b12f (final ECO stages on top_route_11)
 top_route_13,final report only (not signed off),-50.9 (final report SS),-115 (final report),+4.6 (FF; final report),3720 (top_route_10's global route),0,5407,dae7834 (final ECO stages on top_route_11 in a copy of the build folder)
 top_route_14,recorded sign-off (slack electrical open; clocks fails only on a stale pending row),-51.9 (signoff SS),-59 (final report),+6.5 (FF; signoff),3720 (top_route_10's global route),0,5391,dae7834 (make from the clock ECO on engine_route_7's views)
-top_route_15,sign-off timing checks only (slack open: one hold miss at FF),0 (signoff SS; setup met),0,-3.5 (FF; signoff),3276,0,5534,7e12fb7 (make from placement on engine_route_7's views; slew swap of the next commit)
+top_route_15,sign-off timing checks only (slack open: one hold miss at FF),0 (signoff SS; setup met),0,-3.5 (FF; signoff),3276,0,5534,9c7f2af (make from placement on engine_route_7's views)

@@ -83,8 +83,7 @@ Slew swap
 ---------
 
 The flavour swap stage then also made the driver of each net with a pin
-over the slew limit one flavour faster (``flow/pfe_top/eco_swap.tcl``, committed with this
-record), and
+over the slew limit one flavour faster (``flow/pfe_top/eco_swap.tcl``, commit 9c7f2af), and
 ``make`` redid the swap and final stages::
 
    eco_swap: slew, 1 drivers of nets over the limit, 1 one flavour faster setup / hold (ps) slow 0.0 / 15.1, typical 0.0 / 12.5, fast 0.0 / -3.5; 0 pins over the slew limit
@@ -117,8 +116,8 @@ slew repair (``repair_design -match_cell_footprint``) may then size a
 cell within its footprint class, in place, to a wider master; the
 legalization after it moves only unlocked cells. The stage's log shows the
 repair sizing five cells (RSZ-0039, 'Resized 5 instances'); which five
-was not traced. Commit of this record: the stage now unlocks every cell
-that the repair sized before the legalization (not yet run). top_route_14's
+was not traced. Commit 9dcb9fd makes the stage unlock every cell that
+the repair sized before the legalization (not yet run). top_route_14's
 placement check passed.
 
 Flat timing (``make final-timing``, on the netlist and parasitics of the

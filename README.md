@@ -93,8 +93,8 @@ OCV unless a corner is given.
 |---|---|---|---|---|
 | Engine setup slack, SS | >= 0 ps | +4.7 ps (engine_route_6: +14.6 ps) | engine_route_7 sign-off | d9d80ab |
 | Engine hold slack, SS / FF | >= 0 ps | +11.5 ps / +3.1 ps | engine_route_7 sign-off | d9d80ab |
-| Top setup slack, SS | >= 0 ps | met in func and shift at SS, TT and FF (top_route_14, recorded: -51.9 ps at north port 2's `out_data[140]`, over-buffered for hold; top_route_12: -5.1 ps, top_route_8: -139.1 ps) | top_route_15, sign-off's timing checks only | 7e12fb7 and the slew swap |
-| Top hold slack, SS / TT / FF | >= 0 ps | met at SS and TT, -3.5 ps at FF at one endpoint (open; top_route_14, recorded: +13.3 / +13.8 / +6.5 ps; top_route_12: -19.0 ps at FF) | top_route_15, sign-off's timing checks only | 7e12fb7 and the slew swap |
+| Top setup slack, SS | >= 0 ps | met in func and shift at SS, TT and FF (top_route_14, recorded: -51.9 ps at north port 2's `out_data[140]`, over-buffered for hold; top_route_12: -5.1 ps, top_route_8: -139.1 ps) | top_route_15, sign-off's timing checks only | 9c7f2af |
+| Top hold slack, SS / TT / FF | >= 0 ps | met at SS and TT, -3.5 ps at FF at one endpoint (open; top_route_14, recorded: +13.3 / +13.8 / +6.5 ps; top_route_12: -19.0 ps at FF) | top_route_15, sign-off's timing checks only | 9c7f2af |
 | Flat setup / hold across the hierarchy | >= 0 ps | setup met at SS, TT and FF; hold +11.5 / +6.5 ps at SS / TT, -3.5 ps at FF at the endpoint that sign-off reads (open; port reference from the top's own registers since commit e5c878a; top_route_14: setup -51.9 ps, hold -1.3 ps at SS; make_signoff_2: -167.2 ps and -49.8 ps) | top_route_15, `make final-timing` | 9c7f2af |
 | North stream ports, input delay | 500 ps | constrained; `st_slot[23]` into north port 2's `out_data[140]` misses setup by 51.9 ps (open; top_route_12: the enables of north port 0's skid gates, -5.1 ps) | top_route_14 sign-off | dae7834 |
 | South candidate port, output delay | 450 ps | met, worst output path +26.4 ps | top_route_7 | 82f227a |
