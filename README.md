@@ -67,7 +67,8 @@ not.
   overlap that the clock ECO stage's slew repair left (a locked cell
   sized in place). Flat timing meets setup at every corner and reads the
   same hold miss. DRC, the function checks and the other own checks have
-  not run on it.
+  not run on it. The clock ECO stage has changed since (commit 9dcb9fd,
+  not yet run), so `make` redoes the top from that stage.
 
 The last full run of `make signoff` is make_signoff_2, in a clean checkout
 of commit 82f227a (engine_route_2, top_route_7): 16 of its 21 steps passed
