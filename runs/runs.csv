@@ -47,3 +47,5 @@ top_route_12,sign-off without DRC coverage and mutants (slack electrical open; c
 top_route_13,final report only (not signed off),-50.9 (final report SS),-115 (final report),+4.6 (FF; final report),3720 (top_route_10's global route),0,5407,dae7834 (final ECO stages on top_route_11 in a copy of the build folder)
 top_route_14,recorded sign-off (slack electrical open; clocks fails only on a stale pending row),-51.9 (signoff SS),-59 (final report),+6.5 (FF; signoff),3720 (top_route_10's global route),0,5391,dae7834 (make from the clock ECO on engine_route_7's views)
 top_route_15,sign-off timing checks only (slack open: one hold miss at FF),0 (signoff SS; setup met),0,-3.5 (FF; signoff),3276,0,5534,9c7f2af (make from placement on engine_route_7's views)
+top_route_13 (fix step f721787),sign-off timing checks only on the copy (slack electrical open),-17.6 (signoff SS),-72 (signoff),-5.8 (SS; signoff),3720 (top_route_10's global route),0,5446,f721787 (fix step on top_route_13's clock step; 4 slew pins worst 538.5 ps)
+top_route_13 (stages of 7e12fb7),sign-off timing checks only on the copy (slack electrical pass; fail only on stale pending rows),0 (signoff SS; setup met),0,+0.9 (SS; signoff),3720 (top_route_10's global route),0,,7e12fb7 (fix step and flavour swap stage on top_route_13's clock step; no slew pin)

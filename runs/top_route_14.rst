@@ -160,3 +160,21 @@ nor the fast view, though placement (timing-driven global placement and
 its repair) and the global route's repair read them. Commit 96ea0f8 adds
 them, so ``make`` will redo the top from placement on
 engine_route_7's views.
+
+Flat timing with the level's port reference
+-------------------------------------------
+
+In the next session the flat timing check took its port reference from
+the top's own registers (commit e5c878a) and ran again on this layout
+(``make final-timing``, one CPU)::
+
+   flat_sta: port reference g_port[7].u_north/u_buffer/skid_data[71]$_DFF_P_/CLK: level mean 935.8 ps over 6319 registers, all registers' mean 949.1 ps, reference 0.0 ps from the level mean
+   flat_timing: func FF             0.0         0.0        3.1        0.0
+   flat_timing: func SS           -51.9       -59.4       -1.3       -1.3
+   flat_timing: func TT             0.0         0.0        4.3        0.0
+   FLAT TIMING FAIL: 3 misses in pfe_top with 8 block parasitics at SS, TT, FF in func, shift, first: func SS: setup WNS -51.9 ps, TNS -59.4 ps, 3 failing endpoints (...)
+
+Before, with the reference register inside an engine (1009.6 ps against
+sign-off's 992.6 ps at SS, late), the same layout read setup -69.0 ps at
+60 endpoints; now the setup misses are sign-off's three. The hold miss at
+SS (-1.3 ps, u_engine_4's cd_data[39] into the spine) stays.

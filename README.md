@@ -129,7 +129,7 @@ history of that file), those of its runs without
 DRC on top_route_12 and top_route_10 in `runs/signoff_pfe_top_route_12.txt`
 and `runs/signoff_pfe_top_route_10.txt`, and of its timing run on
 top_route_8 in `runs/signoff_pfe_top_route_8.txt`; the recorded figures
-are in `runs/signoff.csv` (the engine's from engine_route_7, the top's from top_route_14). Runs are described in [runs/](runs/runs.rst); the
+are in `runs/signoff.csv` (the engine's from engine_route_7, the top's from top_route_14); the check lines of the two limited runs on top_route_15 are in `runs/signoff_pfe_top_route_15.txt`. Runs are described in [runs/](runs/runs.rst); the
 static drop maps of each rail are `runs/ir_*_VDD.png` and
 `runs/ir_*_VSS.png` (`make ir-maps ir-maps-copy`): the engine's and its
 64-byte window's from engine_route_6, the top's and the assembled ones
@@ -156,7 +156,8 @@ with DRC and LVS passing; the engine, signed off in engine_route_6
 (SIGNOFF PASS, and every own check of the engine passing on that run)
 and again in engine_route_7 (SIGNOFF PASS, recorded, and every own check
 of the engine passing on it);
-the top's hold at every corner, the items of its clocks check (port
+on top_route_14, the top's hold at every corner (top_route_15 misses it
+at FF by 3.5 ps at one endpoint), the items of its clocks check (port
 registers within 50 ps of the mean at every corner; the recorded run
 fails that check only on a stale pending row, now removed), its static drop (0.97% VDD / 1.28% VSS on top_route_14)
 and the assembled drop at 1.25 times (1.214% / 1.595% on top_route_14);
