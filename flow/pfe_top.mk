@@ -3,6 +3,9 @@
 TOP_BUILD := build/pfe_top
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_CORES := 8
+# Threads of the ECO stages after the clock ECO, whose detailed routes take
+# most of their time; each stage repeats exactly at its own fixed count
+TOP_ECO_CORES := 11
 
 # Engine views: the final ones once the engine flow has written them, the
 # placed engine's abstract until then
@@ -61,11 +64,13 @@ TOP_INPUTS.eco-final = $(TOP_BUILD)/eco_final_clock.odb flow/pfe_top/eco_final.t
   flow/pfe_top/stage_report.tcl constraints/pfe_top.sdc $(ENGINE_LIB) $(ENGINE_TYPICAL_LIB) $(ENGINE_FAST_LIB)
 TOP_INPUTS.eco-swap = $(TOP_BUILD)/eco_final.odb flow/pfe_top/eco_swap.tcl constraints/pfe_top.sdc \
   $(ENGINE_LIB) $(ENGINE_TYPICAL_LIB) $(ENGINE_FAST_LIB)
-TOP_INPUTS.final = $(TOP_BUILD)/eco_swap.odb flow/pfe_top/final_prepare.tcl flow/pfe_top/final_report.tcl $(ENGINE_GDS)
+TOP_INPUTS.eco-patch = $(TOP_BUILD)/eco_swap.odb flow/pfe_top/eco_patch.tcl \
+  constraints/pfe_top.sdc $(ENGINE_LIB) $(ENGINE_TYPICAL_LIB) $(ENGINE_FAST_LIB)
+TOP_INPUTS.final = $(TOP_BUILD)/eco_patch.odb flow/pfe_top/final_prepare.tcl flow/pfe_top/final_report.tcl $(ENGINE_GDS)
 TOP_INPUTS.routed-picture = $(TOP_BUILD)/final/6_final.odb flow/pfe_top/picture.py
 
 .PHONY: top-synth top-floorplan top-place top-ir-grid top-picture top-cts top-route top-eco-clock top-eco-route top-eco \
-  top-eco-final-clock top-eco-final top-eco-swap top-final top-routed-picture \
+  top-eco-final-clock top-eco-final top-eco-swap top-eco-patch top-final top-routed-picture \
   top-clean FORCE
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -80,13 +85,14 @@ top-eco: $(TOP_BUILD)/eco.odb
 top-eco-final-clock: $(TOP_BUILD)/eco_final_clock.odb
 top-eco-final: $(TOP_BUILD)/eco_final.odb
 top-eco-swap: $(TOP_BUILD)/eco_swap.odb
+top-eco-patch: $(TOP_BUILD)/eco_patch.odb
 top-final: $(TOP_BUILD)/final/6_final.odb
 top-routed-picture: $(TOP_BUILD)/routed.png
 
 # Rewrite a stage's stamp only when the hash of its inputs changes
 $(TOP_STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(abspath $(ENGINE_LEF) $(ENGINE_LIB)) $(TOP_DONT_USE_SYNTH) $(TOP_DONT_USE) $(if $(filter cts route eco-clock eco-route eco final,$*),$(abspath $(ENGINE_FAST_LIB)) $(FLOW_HOME))$(if $(filter eco-final-clock eco-final eco-swap,$*),$(abspath $(ENGINE_FAST_LIB) $(ENGINE_TYPICAL_LIB)) $(FLOW_HOME))"; \
+	@{ echo "$(abspath $(ENGINE_LEF) $(ENGINE_LIB)) $(TOP_DONT_USE_SYNTH) $(TOP_DONT_USE) $(if $(filter cts route eco-clock eco-route eco final,$*),$(abspath $(ENGINE_FAST_LIB)) $(FLOW_HOME))$(if $(filter eco-final-clock eco-final eco-swap eco-patch,$*),$(abspath $(ENGINE_FAST_LIB) $(ENGINE_TYPICAL_LIB)) $(FLOW_HOME))"; \
 	  sha256sum $(TOP_INPUTS.$*) | cut -c1-64; } \
 	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "pfe_top: $* inputs changed"; fi
@@ -104,6 +110,7 @@ $(TOP_STAMPS)/eco.hash: $(TOP_INPUTS.eco)
 $(TOP_STAMPS)/eco-final-clock.hash: $(TOP_INPUTS.eco-final-clock)
 $(TOP_STAMPS)/eco-final.hash: $(TOP_INPUTS.eco-final)
 $(TOP_STAMPS)/eco-swap.hash: $(TOP_INPUTS.eco-swap)
+$(TOP_STAMPS)/eco-patch.hash: $(TOP_INPUTS.eco-patch)
 $(TOP_STAMPS)/final.hash: $(TOP_INPUTS.final)
 $(TOP_STAMPS)/routed-picture.hash: $(TOP_INPUTS.routed-picture)
 
@@ -175,7 +182,7 @@ $(TOP_BUILD)/eco_route.odb: $(TOP_STAMPS)/eco-route.hash
 	  ECO_OUT=$(abspath $@) ECO_SDC=$(abspath constraints/pfe_top.sdc) ECO_LOG=$(abspath $(TOP_BUILD)/eco_route)/eco_route_$$step.log \
 	  ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M7 ECO_EMPTY_LAYER=M8 ECO_CLOCK_LAYERS=M5-M7 ECO_HOLD_ENDPOINTS=1000 ECO_SETUP_MARGIN=15 ECO_ROUTE_ALL=1 ECO_KEEP_CLOCK_WIRES=1 \
 	  ECO_SLOW_LIBS="$(abspath $(ENGINE_LIB))" ECO_FAST_LIBS="$(abspath $(ENGINE_FAST_LIB))" \
-	  openroad -exit -no_init -threads $(TOP_CORES) flow/common/eco_route.tcl > $(TOP_BUILD)/eco_route/eco_route_$$step.log 2>&1 \
+	  openroad -exit -no_init -threads $(TOP_ECO_CORES) flow/common/eco_route.tcl > $(TOP_BUILD)/eco_route/eco_route_$$step.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco_route/eco_route_$$step.log; exit 1; }; \
 	done
 	@grep -h '^eco_route:' $(TOP_BUILD)/eco_route/eco_route_apply.log | tail -6
@@ -188,7 +195,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_STAMPS)/eco.hash
 	  ECO_STEP=$$step ECO_WORK=$(abspath $(TOP_BUILD)/eco) ECO_ODB=$(abspath $(TOP_BUILD)/eco_route.odb) \
 	  ECO_OUT=$(abspath $(TOP_RESULTS)/5_route.odb) ECO_SDC=$(abspath constraints/pfe_top.sdc) \
 	  ECO_SLOW_LIBS="$(abspath $(ENGINE_LIB))" ECO_FAST_LIBS="$(abspath $(ENGINE_FAST_LIB))" \
-	  openroad -exit -no_init -threads $(TOP_CORES) flow/common/eco.tcl > $(TOP_BUILD)/eco/eco_$$step.log 2>&1 \
+	  openroad -exit -no_init -threads $(TOP_ECO_CORES) flow/common/eco.tcl > $(TOP_BUILD)/eco/eco_$$step.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco/eco_$$step.log; exit 1; }; \
 	done
 	cp $(TOP_RESULTS)/5_route.odb $@
@@ -209,7 +216,7 @@ $(TOP_BUILD)/eco_final_clock.odb: $(TOP_STAMPS)/eco-final-clock.hash
 	for step in extract clock; do \
 	  $(ECO_FINAL_ENV) ECO_STEP=$$step ECO_ODB=$(abspath $(TOP_BUILD)/eco.odb) ECO_SPEF=$(abspath $(TOP_BUILD)/eco_final/eco.spef) \
 	  ECO_OUT=$(abspath $@) \
-	  openroad -exit -no_init -threads $(TOP_CORES) flow/pfe_top/eco_final.tcl > $(TOP_BUILD)/eco_final/clock_$$step.log 2>&1 \
+	  openroad -exit -no_init -threads $(TOP_ECO_CORES) flow/pfe_top/eco_final.tcl > $(TOP_BUILD)/eco_final/clock_$$step.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco_final/clock_$$step.log; exit 1; }; \
 	done
 	@grep -h '^eco_final:' $(TOP_BUILD)/eco_final/clock_clock.log | tail -8
@@ -220,7 +227,7 @@ $(TOP_BUILD)/eco_final.odb: $(TOP_STAMPS)/eco-final.hash
 	for step in extract fix; do \
 	  $(ECO_FINAL_ENV) ECO_STEP=$$step ECO_ODB=$(abspath $(TOP_BUILD)/eco_final_clock.odb) \
 	  ECO_SPEF=$(abspath $(TOP_BUILD)/eco_final/clock.spef) ECO_OUT=$(abspath $@) \
-	  openroad -exit -no_init -threads $(TOP_CORES) flow/pfe_top/eco_final.tcl > $(TOP_BUILD)/eco_final/fix_$$step.log 2>&1 \
+	  openroad -exit -no_init -threads $(TOP_ECO_CORES) flow/pfe_top/eco_final.tcl > $(TOP_BUILD)/eco_final/fix_$$step.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco_final/fix_$$step.log; exit 1; }; \
 	done
 	@grep -h '^eco_final:' $(TOP_BUILD)/eco_final/fix_fix.log | tail -8
@@ -233,10 +240,22 @@ $(TOP_BUILD)/eco_swap.odb: $(TOP_STAMPS)/eco-swap.hash
 	for step in extract swap; do \
 	  $(ECO_FINAL_ENV) ECO_WORK=$(abspath $(TOP_BUILD)/eco_swap) ECO_STEP=$$step ECO_ODB=$(abspath $(TOP_BUILD)/eco_final.odb) \
 	  ECO_SPEF=$(abspath $(TOP_BUILD)/eco_swap/final.spef) ECO_OUT=$(abspath $@) \
-	  openroad -exit -no_init -threads $(TOP_CORES) flow/pfe_top/eco_swap.tcl > $(TOP_BUILD)/eco_swap/swap_$$step.log 2>&1 \
+	  openroad -exit -no_init -threads $(TOP_ECO_CORES) flow/pfe_top/eco_swap.tcl > $(TOP_BUILD)/eco_swap/swap_$$step.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco_swap/swap_$$step.log; exit 1; }; \
 	done
 	@grep -h '^eco_swap:' $(TOP_BUILD)/eco_swap/swap_swap.log | tail -8
+
+# Hold buffers on the paths that still miss after the swaps, with a route of
+# their nets alone, on the swap stage's extracted wires (a swap keeps every
+# wire, so no new extraction)
+$(TOP_BUILD)/eco_patch.odb: $(TOP_STAMPS)/eco-patch.hash
+	@echo "pfe_top: hold patch ECO"
+	mkdir -p $(TOP_BUILD)/eco_patch
+	$(ECO_FINAL_ENV) ECO_WORK=$(abspath $(TOP_BUILD)/eco_patch) ECO_ODB=$(abspath $(TOP_BUILD)/eco_swap.odb) \
+	  ECO_SPEF=$(abspath $(TOP_BUILD)/eco_swap/final.spef) ECO_OUT=$(abspath $@) \
+	  openroad -exit -no_init -threads $(TOP_ECO_CORES) flow/pfe_top/eco_patch.tcl > $(TOP_BUILD)/eco_patch/patch.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/eco_patch/patch.log; exit 1; }
+	@grep -h '^eco_patch:' $(TOP_BUILD)/eco_patch/patch.log | tail -12
 
 # Fill, extraction, final report and GDS with the engines merged in; the
 # flavour swap stage may have placed SLVT cells, whose views join here
@@ -244,7 +263,7 @@ TOP_FINAL_VT = LVT RVT SLVT
 $(TOP_BUILD)/final/6_final.odb: $(TOP_STAMPS)/final.hash
 	@echo "pfe_top: final report and GDS"
 	@test -f $(ENGINE_GDS) || { echo "pfe_top: engine GDS $(ENGINE_GDS) is missing"; exit 1; }
-	cp $(TOP_BUILD)/eco_swap.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_BUILD)/eco_patch.odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS_LAYOUT) clean_finish
 	$(TOP_ORFS_LAYOUT) ASAP7_USE_VT="$(TOP_FINAL_VT)" do-final
 	$(TOP_ORFS_LAYOUT) ASAP7_USE_VT="$(TOP_FINAL_VT)" do-gds

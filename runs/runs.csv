@@ -49,3 +49,4 @@ top_route_14,recorded sign-off (slack electrical open; clocks fails only on a st
 top_route_15,sign-off timing checks only (slack open: one hold miss at FF),0 (signoff SS; setup met),0,-3.5 (FF; signoff),3276,0,5534,9c7f2af (make from placement on engine_route_7's views)
 top_route_13 (fix step f721787),sign-off timing checks only on the copy (slack electrical open),-17.6 (signoff SS),-72 (signoff),-5.8 (SS; signoff),3720 (top_route_10's global route),0,5446,f721787 (fix step on top_route_13's clock step; 4 slew pins worst 538.5 ps)
 top_route_13 (stages of 7e12fb7),sign-off timing checks only on the copy (slack electrical pass; fail only on stale pending rows),0 (signoff SS; setup met),0,+0.9 (SS; signoff),3720 (top_route_10's global route),0,,7e12fb7 (fix step and flavour swap stage on top_route_13's clock step; no slew pin)
+handoff_3,hand-off views and view-against-flat check (8 of 112 groups over),,,,,,,5942e8a (engine_route_7 and top_route_15)

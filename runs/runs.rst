@@ -139,3 +139,6 @@ Records
 - `top_route_15 <top_route_15.rst>`_: the build folder's top made again by
   make from placement on engine_route_7's views, since the placement and
   route stages now hash them.
+- `handoff_3 <handoff_3.rst>`_: hand-off views of engine_route_7 and
+  top_route_15, and the engine views against flat timing: 8 groups over
+  the limit (18 in handoff_2), each one that flat timing meets with room.

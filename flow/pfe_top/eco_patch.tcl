@@ -1,0 +1,277 @@
+# Hold patch of the top on the routed database
+
+# The final fix step brings every endpoint to its hold target before its
+# route, and that route, of every net but the kept clock nets, moves hold
+# again: in top_route_15 it took north port 3's out_data[137] into the
+# spine's skid_data[137] from +12.0 to -12.4 ps at FF, and the flavour swap
+# stage that follows could bring it only to -3.5 ps, since every cell on it
+# was RVT already. This stage adds hold buffers on the paths that still
+# miss, at any corner, after the swaps, and routes only the nets of the new
+# buffers, so that no other net moves. Each path gets its buffers at the
+# cell input along it with the most setup room at SS, as in the fix step.
+# ECO_ODB is the swap stage's database and ECO_SPEF that stage's extracted
+# wires, which stand unchanged, since a swap keeps every footprint and pin.
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set work $::env(ECO_WORK)
+set min_layer M2
+set max_layer M7
+set empty_layer M8
+set clock_layers M5-M7
+set hold_master BUFx2_ASAP7_75t_R
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+# Hold target (ps) and the margin added at and from an engine's pins, for
+# the difference between the engine's view and flat timing that the fix
+# step allows for too; setup margin, and the setup that one buffer takes at
+# SS (ps)
+set hold_target [setting ECO_PATCH_HOLD_MARGIN 5.0]
+set engine_margin [setting ECO_ENGINE_HOLD_MARGIN 15.0]
+set setup_margin [setting ECO_SETUP_MARGIN 10.0]
+set buffer_cost [setting ECO_HOLD_BUFFER_SETUP 35.0]
+set buffer_delay {fast 10.0 typical 14.0 slow 25.0}
+
+set corners {slow SS typical TT fast FF}
+define_corners {*}[dict keys $corners]
+foreach {corner tag} $corners {
+  foreach vt {L R SL} {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${tag}_nldm_*.lib*]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  foreach lib $::env(ECO_[string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach corner [dict keys $corners] {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+
+proc report_state {label} {
+  set figures {}
+  foreach corner {slow typical fast} {
+    lappend figures [format "%s %.1f / %.1f" $corner [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
+  puts [format "eco_patch: %s setup / hold (ps) %s; %d pins over the slew limit" $label [join $figures {, }] \
+    [sta::max_slew_violation_count]]
+}
+report_state "routed"
+
+proc is_engine_pin {pin} {
+  return [expr {![catch {sta::sta_to_db_pin $pin} iterm] && $iterm ne "NULL" && $iterm ne "" \
+    && [[[$iterm getInst] getMaster] isBlock]}]
+}
+
+# The missing paths, as lists of their pins, all read before any edit
+set ends {}
+foreach corner {fast typical slow} {
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 \
+      -endpoint_path_count 1 -slack_max [expr {$hold_target + $engine_margin}]] {
+    lappend ends [list $corner [get_property $path_end endpoint] [get_property $path_end slack] \
+      [lmap point [get_property $path_end points] {get_property $point pin}]]
+  }
+}
+set misses {}
+set seen [dict create]
+foreach end $ends {
+  lassign $end corner endpoint slack path_pins
+  set on_engine [expr {[is_engine_pin $endpoint] || [is_engine_pin [lindex $path_pins 0]]}]
+  set deficit [expr {($on_engine ? $hold_target + $engine_margin : $hold_target) - $slack}]
+  set endpoint_name [get_full_name $endpoint]
+  if {$deficit <= 0 || [dict exists $seen $endpoint_name]} {
+    continue
+  }
+  dict set seen $endpoint_name 1
+  # The cell inputs of the path from its endpoint back, the startpoint left
+  # out
+  set inputs {}
+  foreach pin [lreverse [lrange $path_pins 1 end]] {
+    if {[get_property $pin direction] eq "input"
+        && ![catch {sta::sta_to_db_pin $pin} iterm] && $iterm ne "NULL" && $iterm ne ""} {
+      lappend inputs $pin
+    }
+  }
+  lappend misses [list $corner $endpoint_name $slack $deficit $inputs]
+  puts [format "eco_patch: %s hold %.1f ps at %s, %.1f ps under target" $corner $slack $endpoint_name $deficit]
+}
+set setup_at [dict create]
+foreach miss $misses {
+  foreach pin [lindex $miss 4] {
+    set slack [get_property $pin slack_max]
+    dict set setup_at [get_full_name $pin] [expr {$slack eq "" || $slack > 1e6 ? 1e6 : $slack}]
+  }
+}
+
+# Each path's buffers go to its pin with the most room, the one nearest the
+# endpoint among equals; a pin's room is its setup slack less the margin,
+# counted in buffers, less the buffers planned there, and every other pin on
+# the path keeps at most the slack left at that pin
+proc pin_room {name} {
+  global setup_at setup_margin buffer_cost
+  return [expr {max(0, int(floor(([dict get $setup_at $name] - $setup_margin) / $buffer_cost)))}]
+}
+set wanted [dict create]
+set skipped 0
+foreach miss $misses {
+  lassign $miss corner endpoint_name slack deficit inputs
+  set need [expr {min(4, int(ceil($deficit / [dict get $buffer_delay $corner])))}]
+  set best 0
+  set chosen ""
+  foreach pin $inputs {
+    set name [get_full_name $pin]
+    set planned [expr {[dict exists $wanted $name] ? [lindex [dict get $wanted $name] 1] : 0}]
+    set room [expr {$planned + [pin_room $name]}]
+    if {$room > $best} {
+      set chosen $pin
+      set best $room
+    }
+  }
+  set count [expr {min($need, $best)}]
+  if {$count < 1} {
+    puts "eco_patch: no setup room on the path to $endpoint_name"
+    incr skipped
+    continue
+  }
+  set name [get_full_name $chosen]
+  set planned [expr {[dict exists $wanted $name] ? [lindex [dict get $wanted $name] 1] : 0}]
+  if {$count > $planned} {
+    dict set wanted $name [list $chosen $count]
+    dict set setup_at $name [expr {[dict get $setup_at $name] - ($count - $planned) * $buffer_cost}]
+  }
+  set left [dict get $setup_at $name]
+  foreach pin $inputs {
+    set pin_name [get_full_name $pin]
+    if {[dict get $setup_at $pin_name] > $left} {
+      dict set setup_at $pin_name $left
+    }
+  }
+}
+puts "eco_patch: [llength $misses] endpoints under target, $skipped without setup room"
+
+if {![dict size $wanted]} {
+  file copy -force $::env(ECO_ODB) $::env(ECO_OUT)
+  puts "eco_patch: nothing to change, routed database copied"
+  exit
+}
+if {[setting ECO_DRY_RUN 0]} {
+  dict for {name entry} $wanted {
+    puts "eco_patch: would put [lindex $entry 1] buffers at $name"
+  }
+  puts "eco_patch: dry run, nothing written"
+  exit
+}
+
+# Lock every placed cell, so that only the new buffers move
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    lappend fillers [[$inst getMaster] getName]
+  }
+}
+set fillers [lsort -unique $fillers]
+remove_fillers
+set locked_here {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked_here $inst
+  }
+}
+
+# Route globally as the flow does: M8 empty above the signal layers keeps
+# M7's tracks over the engines (see global_route_prepare.tcl)
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+set_routing_layers -signal $min_layer-$empty_layer -clock $clock_layers
+set_global_routing_layer_adjustment $empty_layer 1.0
+global_route -start_incremental -allow_congestion
+
+set new_cells {}
+set added 0
+dict for {name entry} $wanted {
+  lassign $entry pin count
+  for {set step 0} {$step < $count} {incr step} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set buffer_name "eco_hold_patch_$added"
+    set new [insert_buffer -buffer_cell $hold_master -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $buffer_name -net_name "${buffer_name}_net"]
+    lappend new_cells [sta::sta_to_db_inst $new]
+    incr added
+  }
+  puts "eco_patch: $count buffers at $name"
+}
+puts "eco_patch: $added hold buffers"
+
+# Legalize the new buffers two sites clear of their neighbours, as in the
+# other ECO stages (DRT-1231 on a register pin beside a new cell with one)
+set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 2 -right 2
+detailed_placement
+foreach inst $locked_here {
+  $inst setPlacementStatus PLACED
+}
+
+# Route again only the nets of the new buffers
+set changed_nets [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco_patch: [dict size $changed_nets] nets to route again"
+global_route -end_incremental -allow_congestion
+set layer [[ord::get_db_tech] findLayer $empty_layer]
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    if {[$guide getLayer] eq $layer || [$guide getViaLayer] eq $layer} {
+      odb::dbGuide_destroy $guide
+    }
+  }
+}
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
+
+# Route in detail; a pin without an access point (DRT-1231) clears that
+# net's wires, and the route runs again
+for {set attempt 0} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $work/eco_patch_drc.rpt -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set cleared 0
+  foreach {line pin} [lsort -unique [regexp -all -inline {Pin (\S+) does not have access point} $text]] {
+    set iterm [$block findITerm [string map {\\ {}} $pin]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+      puts "eco_patch: wires of [[$iterm getNet] getName] removed for $pin"
+      incr cleared
+    }
+  }
+  if {$attempt >= 5 || !$cleared} {
+    error "eco_patch: detailed route failed: $message"
+  }
+}
+set channel [open $work/eco_patch_drc.rpt]
+set violations [regexp -all {violation type} [read $channel]]
+close $channel
+if {$violations > 0} {
+  error "eco_patch: the detailed route left $violations violations ($work/eco_patch_drc.rpt)"
+}
+filler_placement $fillers
+global_connect
+write_db $::env(ECO_OUT)
+puts "eco_patch: wrote $::env(ECO_OUT)"
