@@ -174,7 +174,24 @@ foreach inst [$block getInsts] {
     lappend fillers [[$inst getMaster] getName]
   }
 }
-set fillers [lsort -unique $fillers]
+# The swap stage may have left SLVT cells, and the filler placement wants
+# fillers of every flavour that stands in a row (DPL-0050, 'No fillers found
+# for SLVTN', in this stage's first run): each filler master joins with its
+# twins of the other flavours
+set twins {}
+foreach name [lsort -unique $fillers] {
+  if {[regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> stem vt]} {
+    foreach other {L R SL} {
+      if {[[ord::get_db] findMaster $stem$other] ne "NULL"} {
+        lappend twins $stem$other
+      }
+    }
+  } else {
+    lappend twins $name
+  }
+}
+set fillers [lsort -unique $twins]
+puts "eco_patch: fillers [join $fillers { }]"
 remove_fillers
 set locked_here {}
 foreach inst [$block getInsts] {
@@ -271,6 +288,7 @@ close $channel
 if {$violations > 0} {
   error "eco_patch: the detailed route left $violations violations ($work/eco_patch_drc.rpt)"
 }
+write_db $work/eco_patch_unfilled.odb
 filler_placement $fillers
 global_connect
 write_db $::env(ECO_OUT)
