@@ -50,3 +50,4 @@ top_route_15,sign-off timing checks only (slack open: one hold miss at FF),0 (si
 top_route_13 (fix step f721787),sign-off timing checks only on the copy (slack electrical open),-17.6 (signoff SS),-72 (signoff),-5.8 (SS; signoff),3720 (top_route_10's global route),0,5446,f721787 (fix step on top_route_13's clock step; 4 slew pins worst 538.5 ps)
 top_route_13 (stages of 7e12fb7),sign-off timing checks only on the copy (slack electrical pass; fail only on stale pending rows),0 (signoff SS; setup met),0,+0.9 (SS; signoff),3720 (top_route_10's global route),0,,7e12fb7 (fix step and flavour swap stage on top_route_13's clock step; no slew pin)
 handoff_3,hand-off views and view-against-flat check (8 of 112 groups over),,,,,,,5942e8a (engine_route_7 and top_route_15)
+top_route_15 (hold patch 3215cd0),hold patch stage on a copy of the swap stage database (own extraction; no final stage or sign-off),0 (flow script SS; setup met),0,+5.6 (FF; flow script),3276,0,,3215cd0 (19 hold buffers; 38 nets routed clean in 50 min at 4 threads)

@@ -125,3 +125,29 @@ sign-off timing run): setup is met at SS, TT and FF; hold is +11.5 /
 +6.5 ps at SS / TT and -3.5 ps at FF at the endpoint that sign-off reads.
 The hold miss at SS of top_route_14, at an engine output into the spine,
 is gone.
+
+Hold patch trial
+----------------
+
+The hold patch stage (``flow/pfe_top/eco_patch.tcl``, commits ba324a1
+and 3215cd0) was run by hand, at four threads, on a copy of top_route_15's
+swap stage database with that stage's extracted wires, beside ``make``'s
+next run of the top. It found 19 endpoints under its targets (5 ps, 20 ps
+at and from an engine's pins): the spine's ``skid_data[137]`` at -3.5 ps
+at FF and 18 engine stream inputs at 10.6 to 15.9 ps, and put one BUFx2
+on each path, 18 of them at the engine's pin, where the setup room was
+largest. Its route of the 38 changed nets alone ran every pass of the
+router over the whole die, from 55 violations after the first pass to
+none, in 50 minutes. The first run then stopped on DPL-0050 (no SLVT
+fillers for the rows where the swap stage had put SLVT cells); the second
+placed fillers of every flavour and wrote the database (55 minutes).
+
+Extracted again and read by the same script at SS, TT and FF (its dry
+run, with the flow's constraints)::
+
+   eco_patch: routed setup / hold (ps) slow 0.0 / 15.1, typical 0.0 / 12.5, fast 0.0 / 5.6; 0 pins over the slew limit
+   eco_patch: fast hold 15.7 ps at u_engine_2/st_data[71], 4.3 ps under target
+
+Hold at FF went from -3.5 to +5.6 ps, setup stayed met at every corner and
+no pin went over the slew limit. This copy had no final stage and no
+sign-off run; the placement overlap of the clock ECO stage stays in it.
