@@ -51,3 +51,4 @@ top_route_13 (fix step f721787),sign-off timing checks only on the copy (slack e
 top_route_13 (stages of 7e12fb7),sign-off timing checks only on the copy (slack electrical pass; fail only on stale pending rows),0 (signoff SS; setup met),0,+0.9 (SS; signoff),3720 (top_route_10's global route),0,,7e12fb7 (fix step and flavour swap stage on top_route_13's clock step; no slew pin)
 handoff_3,hand-off views and view-against-flat check (8 of 112 groups over),,,,,,,5942e8a (engine_route_7 and top_route_15)
 top_route_15 (hold patch 3215cd0),hold patch stage on a copy of the swap stage database (own extraction; no final stage or sign-off),0 (flow script SS; setup met),0,+5.6 (FF; flow script),3276,0,,3215cd0 (19 hold buffers; 38 nets routed clean in 50 min at 4 threads)
+top_route_16,recorded sign-off SIGNOFF PASS (29 passed),0 (signoff SS; latch borrow),0,+6.1 (FF; signoff),3276 (top_route_15 route),0,5537,bb5d0c7 (flow 3215cd0; make from the clock ECO stage)

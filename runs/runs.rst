@@ -142,3 +142,6 @@ Records
 - `handoff_3 <handoff_3.rst>`_: hand-off views of engine_route_7 and
   top_route_15, and the engine views against flat timing: 8 groups over
   the limit (18 in handoff_2), each one that flat timing meets with room.
+- `top_route_16 <top_route_16.rst>`_: top_route_15's route taken again from
+  the clock ECO stage with the hold patch stage; the top's recorded
+  sign-off run ends in SIGNOFF PASS and every own check of the top passes.
