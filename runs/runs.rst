@@ -145,3 +145,6 @@ Records
 - `top_route_16 <top_route_16.rst>`_: top_route_15's route taken again from
   the clock ECO stage with the hold patch stage; the top's recorded
   sign-off run ends in SIGNOFF PASS and every own check of the top passes.
+- `ir_window_2 <ir_window_2.rst>`_: the 64-byte workload window on
+  engine_route_7, and the drop maps drawn again from engine_route_7 and
+  top_route_16.

@@ -85,7 +85,7 @@ OCV unless a corner is given.
 | Clock skew across the hierarchy | <= 100 ps | 95.0 / 80.0 / 82.0 ps at SS / TT / FF (top_route_14: 97.2 ps at SS, top_route_12: 107.2 ps, make_signoff_2: 189.0 ps) | top_route_16, `make final-skew-top` | bb5d0c7 |
 | Top port registers from the mean | <= 50 ps (sign-off), 40 ps (own) | sign-off: 34.7 ps at most (the clocks check passes); own check: -34.3 / +24.0 / +26.5 ps at SS / TT / FF (top_route_12: 50.2 ps at FF) | top_route_16 sign-off, `make final-skew-top` | bb5d0c7 |
 | Clock slew at TT | <= 60 ps | engine 31.4 ps, none over (engine_route_3: 85.6 ps at 33 pins); top 34.7 ps, none over (top_route_8: 72 pins over, worst 157.6 ps) | engine_route_7 sign-off, top_route_16 sign-off | d9d80ab, bb5d0c7 |
-| Static IR drop, engine, virus load | <= 0.6% | 0.37% VDD, 0.40% VSS (engine_route_7 sign-off); 64-byte window 0.450% / 0.449% (`make final-ir-window` on engine_route_6) | engine_route_7, engine_route_6 | d9d80ab, 7700609 |
+| Static IR drop, engine, virus load | <= 0.6% | 0.37% VDD, 0.40% VSS (engine_route_7 sign-off); 64-byte window 0.450% / 0.449% (`make final-ir-window` on engine_route_7, ir_window_2) | engine_route_7 | d9d80ab, cc34c91 |
 | Static IR drop, top, all engines at virus load | <= 1.8% | 1.09% at most (7.61 mV; top_route_14: 0.97% VDD, 1.28% VSS) | top_route_16 recorded sign-off | bb5d0c7 |
 | Static IR drop, assembled, 1.25 times the virus load | <= 3% | 1.302% VDD, 1.359% VSS (top_route_14: 1.214% / 1.595%) | engine_route_7 and top_route_16 sign-off runs, `make final-ir-assembled` | bb5d0c7 |
 | Throughput | >= 100 Gb/s an engine, 800 Gb/s in all | 102.4 Gb/s an engine, 819.2 Gb/s at the top | make_signoff_2 bench runs | 82f227a |
@@ -107,10 +107,10 @@ limited top runs in `runs/signoff_pfe_top_route_*.txt`; the recorded
 figures are in `runs/signoff.csv` (the engine's from engine_route_7, the
 top's from top_route_16). Runs are described in [runs/](runs/runs.rst);
 the static drop maps of each rail are `runs/ir_*_VDD.png` and
-`runs/ir_*_VSS.png` (`make ir-maps ir-maps-copy`): the engine's and its
-64-byte window's from engine_route_6, the top's and the assembled ones
-from top_route_10 (with engine_route_6); each names its run in its title.
-No map has been drawn from top_route_16's run.
+`runs/ir_*_VSS.png` (`make ir-maps ir-maps-copy`): the engine's from
+engine_route_7, its 64-byte window's from ir_window_2 on engine_route_7,
+the top's and the assembled ones from top_route_16 (with engine_route_7);
+each names its run in its title.
 
 ## What is closed and what is open
 
