@@ -148,3 +148,5 @@ Records
 - `ir_window_2 <ir_window_2.rst>`_: the 64-byte workload window on
   engine_route_7, and the drop maps drawn again from engine_route_7 and
   top_route_16.
+- `handoff_4 <handoff_4.rst>`_: the same check on top_route_16: the same
+  8 groups over the limit, each met in flat timing with room.

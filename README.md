@@ -149,11 +149,11 @@ others no check of the project measures:
   runs/top_route_16.rst). The last `make signoff` run is make_signoff_2.
 - The engine views read more slack than flat timing of the same netlists
   at 8 of 112 boundary groups (`make handoff-check` on engine_route_7 and
-  top_route_15, runs/handoff_3.rst): setup at five engines' reset inputs
-  by up to 51.6 ps, hold at two engines' candidate inputs by 19.9 ps and
-  at engine 4's scan output by 28.5 ps, against a limit of 10% of the
+  top_route_16, runs/handoff_4.rst): setup at five engines' reset inputs
+  by up to 52.1 ps, hold at two engines' candidate inputs by 19.9 ps and
+  at engine 4's scan output by 28.8 ps, against a limit of 10% of the
   engine's insertion delay; flat timing meets each of those paths with
-  room. The check has not run on top_route_16.
+  room.
 - The top's global route keeps 3,276 overflows, 2,375 of them on M6
   (top_route_15's route, which top_route_16 keeps); in top_route_10 97%
   of them lay at the router in the spine's centre, where the eight ports'
