@@ -211,9 +211,10 @@ checks of the placed engine, the top's synthesis on the engine abstract,
 and `signoff run --early` at both levels, and ends with a line
 `N passed, N failed`. It took 15 to 17 minutes on this machine, 21
 minutes on four cores for commit ed256de, 22 minutes in a fresh clone
-with an empty HOME for commit 5c04528, and 23 minutes on seven cores in a
-fresh clone with an empty HOME for commit 9187f86 (11 passed, 0 failed
-each time).
+with an empty HOME for commit 5c04528, 23 minutes on seven cores in a
+fresh clone with an empty HOME for commit 9187f86, and 21 minutes on
+seven cores in a fresh clone with an empty HOME for commit f4469b8 (11
+passed, 0 failed each time).
 
 `make signoff` rebuilds both levels to GDS, ECO stages included, runs both
 sign-off runs and every own check of the final layouts, and prints a
