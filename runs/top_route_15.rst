@@ -138,9 +138,16 @@ at FF and 18 engine stream inputs at 10.6 to 15.9 ps, and put one BUFx2
 on each path, 18 of them at the engine's pin, where the setup room was
 largest. Its route of the 38 changed nets alone ran every pass of the
 router over the whole die, from 55 violations after the first pass to
-none, in 50 minutes. The first run then stopped on DPL-0050 (no SLVT
-fillers for the rows where the swap stage had put SLVT cells); the second
-placed fillers of every flavour and wrote the database (55 minutes).
+none, in 50 minutes. The first run (commit ba324a1) then stopped in its
+filler placement, with nothing written::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [ERROR DPL-0050] No fillers found for SLVTN.
+
+since its filler list held only the LVT and RVT fillers that the
+database had, and the swap stage had put SLVT cells in some rows. The
+second run (commit 3215cd0) placed fillers of every flavour and wrote the
+database (55 minutes).
 
 Extracted again and read by the same script at SS, TT and FF (its dry
 run, with the flow's constraints)::

@@ -38,7 +38,10 @@ As in top_route_15, the fix step brought every endpoint to its hold
 target before its route, and that route (every net but the kept clock
 nets) moved hold at FF to -9.6 ps; the swaps brought it to -1.8 ps at
 north port 3's path into the spine's ``skid_data[134]`` (top_route_15:
-``skid_data[137]``, -3.5 ps). The patch stage put one BUFx2 on each of
+``skid_data[137]``, -3.5 ps). Which wires of that path make the change
+after the route (its data nets, or the kept clock wires, which the router
+also moves) was not traced; the patch stage mends the result, not that
+cause. The patch stage put one BUFx2 on each of
 the 29 paths under its targets (that endpoint and 28 engine stream
 inputs under 20 ps) and routed their 58 nets alone, from 161 violations
 after the router's first pass to none, in 18.5 minutes. The clock ECO

@@ -83,10 +83,10 @@ OCV unless a corner is given.
 | Top channels | <= 12 um | 13 channels, the widest 12.000 um (the spine) | top_route_16 (`make final-channels`) | bb5d0c7 |
 | Clock skew within the engine | <= 80 ps | 51.9 / 38.8 / 35.2 ps at SS / TT / FF; port registers within 22.0 ps of the mean at SS | engine_route_7, `make final-skew-engine` | 2ab4690 |
 | Clock skew across the hierarchy | <= 100 ps | 95.0 / 80.0 / 82.0 ps at SS / TT / FF (top_route_14: 97.2 ps at SS, top_route_12: 107.2 ps, make_signoff_2: 189.0 ps) | top_route_16, `make final-skew-top` | bb5d0c7 |
-| Top port registers from the mean | <= 50 ps (sign-off), 40 ps (own) | sign-off: 34.7 ps at most (the clocks check passes); own check: -34.3 / +24.0 / +26.5 ps at SS / TT / FF (top_route_12: 50.2 ps at FF) | top_route_16 sign-off, `make final-skew-top` | bb5d0c7 |
-| Clock slew at TT | <= 60 ps | engine 31.4 ps, none over (engine_route_3: 85.6 ps at 33 pins); top 34.7 ps, none over (top_route_8: 72 pins over, worst 157.6 ps) | engine_route_7 sign-off, top_route_16 sign-off | d9d80ab, bb5d0c7 |
+| Top port registers from the mean | <= 50 ps (sign-off), 40 ps (own) | sign-off: 34.7 ps at most (the run's port skew figure; the clocks check passes); own check: -34.3 / +24.0 / +26.5 ps at SS / TT / FF (top_route_12: 50.2 ps at FF) | top_route_16 sign-off, `make final-skew-top` | bb5d0c7 |
+| Clock slew at TT | <= 60 ps | engine 31.4 ps, none over (engine_route_3: 85.6 ps at 33 pins); top 34.7 ps at most (the run's clock slew figure, which does not name its corner), none over (top_route_8: 72 pins over, worst 157.6 ps) | engine_route_7 sign-off, top_route_16 sign-off | d9d80ab, bb5d0c7 |
 | Static IR drop, engine, virus load | <= 0.6% | 0.37% VDD, 0.40% VSS (engine_route_7 sign-off); 64-byte window 0.450% / 0.449% (`make final-ir-window` on engine_route_7, ir_window_2) | engine_route_7 | d9d80ab, cc34c91 |
-| Static IR drop, top, all engines at virus load | <= 1.8% | 1.09% at most (7.61 mV; top_route_14: 0.97% VDD, 1.28% VSS) | top_route_16 recorded sign-off | bb5d0c7 |
+| Static IR drop, top, all engines at virus load | <= 1.8% | 1.04% VDD (7.29 mV), 1.09% VSS (7.61 mV) (top_route_14: 0.97% VDD, 1.28% VSS) | top_route_16 recorded sign-off | bb5d0c7 |
 | Static IR drop, assembled, 1.25 times the virus load | <= 3% | 1.302% VDD, 1.359% VSS (top_route_14: 1.214% / 1.595%) | engine_route_7 and top_route_16 sign-off runs, `make final-ir-assembled` | bb5d0c7 |
 | Throughput | >= 100 Gb/s an engine, 800 Gb/s in all | 102.4 Gb/s an engine, 819.2 Gb/s at the top | make_signoff_2 bench runs | 82f227a |
 | Cells | plan 27,000 an engine, 14,000 top | engine 24,929 routed (20,042 synthesized; engine_route_7 as engine_route_6), top 39,972 routed (top_route_16; 37,094 in top_route_10) | engine_route_7, top_route_16 | d9d80ab, bb5d0c7 |
@@ -139,8 +139,8 @@ assembled drop); the hand-off views of both levels with their manifest
 (`make handoff`); the own checks of the final layouts, each shown failing
 on a planted fault.
 
-Open, the first in `signoff/pending` with its figure and cause; the
-others no check of the project measures:
+Open; the second item is in `signoff/pending` with its figure and
+cause, and no check of the project measures the others:
 
 - The whole design has not been signed off by one `make signoff` run
   from a clean checkout, which rebuilds both levels from committed files;
@@ -164,8 +164,10 @@ others no check of the project measures:
   committed files gives an equally routed but different engine; whether
   the top's stages repeat exactly has not been tried.
 - The final fix stage's route of every net moves hold at FF by up to
-  about 24 ps after its buffers are placed (top_route_15, top_route_16);
-  the hold patch stage mends what is left at the cost of a second
+  about 24 ps after its buffers are placed (top_route_15: +12.0 to -12.4
+  ps, top_route_16: +12.0 to -9.6 ps). Whether the data wires or the kept
+  clock wires, which the router also moves, make that change was not
+  traced; the hold patch stage mends what is left at the cost of a second
   detailed route (18.5 minutes at eleven threads in top_route_16).
 
 ## Release 1.0
