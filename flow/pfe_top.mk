@@ -89,10 +89,12 @@ top-eco-patch: $(TOP_BUILD)/eco_patch.odb
 top-final: $(TOP_BUILD)/final/6_final.odb
 top-routed-picture: $(TOP_BUILD)/routed.png
 
-# Rewrite a stage's stamp only when the hash of its inputs changes
+# Rewrite a stage's stamp only when the hash of its inputs changes. The hash
+# names the views by their paths inside the checkout, so that a checkout laid
+# anew at another place finds its stages current.
 $(TOP_STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(abspath $(ENGINE_LEF) $(ENGINE_LIB)) $(TOP_DONT_USE_SYNTH) $(TOP_DONT_USE) $(if $(filter cts route eco-clock eco-route eco final,$*),$(abspath $(ENGINE_FAST_LIB)) $(FLOW_HOME))$(if $(filter eco-final-clock eco-final eco-swap eco-patch,$*),$(abspath $(ENGINE_FAST_LIB) $(ENGINE_TYPICAL_LIB)) $(FLOW_HOME))"; \
+	@{ echo "$(ENGINE_LEF) $(ENGINE_LIB) $(TOP_DONT_USE_SYNTH) $(TOP_DONT_USE) $(if $(filter cts route eco-clock eco-route eco final,$*),$(ENGINE_FAST_LIB) $(FLOW_HOME))$(if $(filter eco-final-clock eco-final eco-swap eco-patch,$*),$(ENGINE_FAST_LIB) $(ENGINE_TYPICAL_LIB) $(FLOW_HOME))"; \
 	  sha256sum $(TOP_INPUTS.$*) | cut -c1-64; } \
 	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "pfe_top: $* inputs changed"; fi
