@@ -9,7 +9,7 @@ HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_SCRIPTS = $(HANDOFF_REPO)/flow/handoff
 HANDOFF_TOP_FINAL = $(abspath $(TOP_BUILD))/final
 HANDOFF_RAMS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
-HANDOFF_ENGINE_LIBS = $(addprefix $(ENGINE_VIEWS)/pfe_engine_,slow.lib typical.lib fast.lib)
+HANDOFF_ENGINE_LIBS = $(addprefix $(HANDOFF_ENGINE)/pfe_engine_,ss.lib tt.lib ff.lib)
 
 # Corner names of the views and of the flow
 HANDOFF_CORNER.ss = slow
@@ -69,8 +69,18 @@ $(HANDOFF_ENGINE)/pfe_engine.gds: handoff-force
 $(HANDOFF_ENGINE)/pfe_engine.lef: handoff-force
 	$(call handoff_copy,$(ENGINE_VIEWS)/pfe_engine.lef)
 
+# The engine's timing views with the derates folded into their setup and hold
+# arcs, which write_timing_model leaves out (derate_fold.tcl). The flow's own
+# views, which the top's layout stages read, stay as written.
 $(HANDOFF_ENGINE)/pfe_engine_%.lib: handoff-force
-	$(call handoff_copy,$(ENGINE_VIEWS)/pfe_engine_$(HANDOFF_CORNER.$*).lib)
+	@test -n "$(HANDOFF_CORNER.$*)" || { echo "handoff: unknown corner $*"; exit 1; }
+	$(call handoff_need,$(ENGINE_VIEWS)/pfe_engine_$(HANDOFF_CORNER.$*).lib $(ENGINE_RESULTS)/6_final.odb $(ENGINE_VIEWS)/pfe_engine.spef)
+	$(call handoff_session,derate_fold_engine.tcl,pfe_engine_$*_fold.log,\
+	  HANDOFF_CORNER=$(HANDOFF_CORNER.$*) HANDOFF_MACRO_LIBS="$(HANDOFF_RAMS)" \
+	  HANDOFF_ODB=$(ENGINE_RESULTS)/6_final.odb HANDOFF_SPEF=$(ENGINE_VIEWS)/pfe_engine.spef \
+	  HANDOFF_SDC=constraints/pfe_engine.sdc HANDOFF_OUT=$(HANDOFF_LOGS)/pfe_engine_$*_fold.tsv)
+	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/fold_views.py --view $(ENGINE_VIEWS)/pfe_engine_$(HANDOFF_CORNER.$*).lib \
+	  --table $(HANDOFF_LOGS)/pfe_engine_$*_fold.tsv --out $@
 
 $(HANDOFF_ENGINE)/pfe_engine.v: handoff-force
 	$(call handoff_copy,$(ENGINE_VIEWS)/pfe_engine.v)
@@ -110,10 +120,10 @@ $(HANDOFF_TOP)/pfe_top.lef: handoff-force
 	  HANDOFF_ODB=$(HANDOFF_TOP_FINAL)/6_final.odb HANDOFF_OUT=$@)
 
 # Top constraints of one mode, with the engines as their own views
-$(HANDOFF_TOP)/pfe_top_%.sdc: handoff-force
+$(HANDOFF_TOP)/pfe_top_%.sdc: handoff-force $(HANDOFF_ENGINE_LIBS)
 	$(call handoff_need,$(HANDOFF_TOP_FINAL)/6_final.odb $(HANDOFF_TOP_FINAL)/6_final.spef $(HANDOFF_ENGINE_LIBS))
 	$(call handoff_session,sdc.tcl,pfe_top_$*_sdc.log,\
-	  HANDOFF_DESIGN=pfe_top HANDOFF_MODE=$* HANDOFF_MACRO_LIBS="$(ENGINE_VIEWS)/pfe_engine_{corner}.lib" \
+	  HANDOFF_DESIGN=pfe_top HANDOFF_MODE=$* HANDOFF_MACRO_LIBS="$(HANDOFF_ENGINE)/pfe_engine_{view}.lib" \
 	  HANDOFF_ODB=$(HANDOFF_TOP_FINAL)/6_final.odb HANDOFF_SPEF=$(HANDOFF_TOP_FINAL)/6_final.spef \
 	  HANDOFF_SDC=constraints/pfe_top.sdc HANDOFF_OUT=$@)
 
@@ -125,20 +135,26 @@ $(HANDOFF_LOGS)/pfe_top_views.sdc: $(HANDOFF_TOP)/pfe_top_func.sdc
 	@test "$$(( $$(wc -l < $<) - $$(wc -l < $@) ))" = 1 \
 	  || { echo "handoff: $< has no single driving cell line for clk to drop"; rm -f $@; exit 1; }
 
-# Top timing view of one corner
+# Top timing view of one corner, on the engines' hand-off views, with the
+# derates folded into its setup and hold arcs as in the engine's
 $(HANDOFF_TOP)/pfe_top_%.lib: $(HANDOFF_LOGS)/pfe_top_views.sdc
 	@test -n "$(HANDOFF_CORNER.$*)" || { echo "handoff: unknown corner $*"; exit 1; }
 	$(call handoff_session,top_views.tcl,pfe_top_$*_lib.log,\
 	  HANDOFF_CORNER=$(HANDOFF_CORNER.$*) HANDOFF_LIBRARY=pfe_top_$* \
-	  HANDOFF_MACRO_LIBS="$(ENGINE_VIEWS)/pfe_engine_{corner}.lib" \
+	  HANDOFF_MACRO_LIBS="$(HANDOFF_ENGINE)/pfe_engine_{view}.lib" \
 	  HANDOFF_ODB=$(HANDOFF_TOP_FINAL)/6_final.odb HANDOFF_SPEF=$(HANDOFF_TOP_FINAL)/6_final.spef \
-	  HANDOFF_SDC=$(HANDOFF_LOGS)/pfe_top_views.sdc HANDOFF_OUT=$@)
+	  HANDOFF_SDC=$(HANDOFF_LOGS)/pfe_top_views.sdc HANDOFF_OUT=$(HANDOFF_LOGS)/pfe_top_$*_written.lib \
+	  HANDOFF_FOLD=$(HANDOFF_LOGS)/pfe_top_$*_fold.tsv)
+	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/fold_views.py --view $(HANDOFF_LOGS)/pfe_top_$*_written.lib \
+	  --table $(HANDOFF_LOGS)/pfe_top_$*_fold.tsv --out $@
 
 # Top timing on the engine views against flat timing, at the engine boundaries
-# A timing model holds one derated figure for each arc, where flat timing
-# derates the engine's own clock tree early and late, 5% each way. A boundary
-# group may therefore move by up to 10% of the engine's insertion delay, which
-# the script reads from each view. Anything beyond that is a fault of the view.
+# A timing model holds one figure for each arc, where flat timing derates the
+# engine's own clock tree early and late, 5% each way, path by path. A
+# boundary group may therefore move by up to 10% of the engine's insertion
+# delay, which the script reads from each view. Anything beyond that is a
+# fault of the view. The check reads the hand-off views, whose setup and hold
+# arcs hold the derates (derate_fold.tcl).
 HANDOFF_CHECK_SPREAD ?= 0.10
 HANDOFF_CHECK_WORK ?= $(HANDOFF_DIR)/check
 HANDOFF_CHECK_ARGS = --top-netlist $(HANDOFF_TOP)/pfe_top.v --engine-netlist $(HANDOFF_ENGINE)/pfe_engine.v \

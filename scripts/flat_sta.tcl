@@ -41,88 +41,15 @@ foreach entry $own_parasitics {
   say "parasitics of [expr {$instance eq {} ? $own_top : $instance}] read from $spef"
 }
 
-# Port budgets from the level's own registers
-# The specification counts port delays from the mean clock arrival at the
-# level's registers (Clocking, Port budgets), and sign-off, which reads the
-# engines as macros, takes its reference register from the top's registers
-# alone. Read flat, the engines' registers are registers too, and the
-# constraints' at_mean_arrival then chose a register inside an engine on
-# top_route_14, 17.0 ps later at SS than sign-off's, so that every input
-# port path read that much less setup. The constraints are therefore read
-# from a copy in which the reference is chosen as at_mean_arrival chooses
-# it, from the registers outside the blocks.
+# Port budgets from the level's own registers (level_reference.tcl)
+source [file dirname [info script]]/level_reference.tcl
 set own_blocks {}
 foreach entry $own_parasitics {
   if {[lindex $entry 0] ne ""} {
     lappend own_blocks [lindex $entry 0]
   }
 }
-proc level_mean_arrival {clock} {
-  global own_blocks
-  lassign [::clock_arrival::measure $clock] name pins means
-  if {![dict size $means]} {
-    error "flat_sta: no register arrival of clock $clock"
-  }
-  set level {}
-  dict for {pin corners} $pins {
-    set pin_name [get_full_name $pin]
-    set inside 0
-    foreach block $own_blocks {
-      if {[string first "$block/" $pin_name] == 0} {
-        set inside 1
-        break
-      }
-    }
-    if {!$inside} {
-      dict set level $pin $corners
-    }
-  }
-  if {![dict size $level]} {
-    error "flat_sta: no register of clock $clock outside the blocks"
-  }
-  set times {}
-  dict for {pin corners} $level {
-    dict for {corner time} $corners {
-      dict lappend times $corner $time
-    }
-  }
-  set level_means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
-  set ranked {}
-  dict for {pin corners} $level {
-    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $rising $name]} {
-      continue
-    }
-    set off 0
-    dict for {corner time} [dict get $rising $name] {
-      set off [expr {max($off, abs($time - [dict get $level_means $corner]))}]
-    }
-    lappend ranked [list $off [get_full_name $pin] $pin]
-  }
-  if {![llength $ranked]} {
-    error "flat_sta: clock $clock reaches every level register inverted"
-  }
-  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
-  dict for {corner mean} $level_means {
-    say [format "port reference %s: level mean %.1f ps over %d registers, all registers' mean %.1f ps, reference %.1f ps from the level mean" \
-      $label [expr {$mean * 1e12}] [dict size $level] [expr {[dict get $means $corner] * 1e12}] [expr {$off * 1e12}]]
-  }
-  set ::own_reference $label
-  return [list -clock $name -reference_pin $pin]
-}
-set channel [open $own_sdc]
-set text [read $channel]
-close $channel
-set uses [regexp -all {\[at_mean_arrival } $text]
-if {$uses != 1} {
-  error "flat_sta: $own_sdc calls at_mean_arrival $uses times, not once"
-}
-regsub {\[at_mean_arrival } $text {[level_mean_arrival } text
-set level_sdc $own_out/level.sdc
-set channel [open $level_sdc w]
-puts $channel "# $own_sdc with the port reference taken from the level's own registers, written by flat_sta.tcl"
-puts -nonewline $channel $text
-close $channel
+set level_sdc [level_reference_sdc $own_sdc $own_out/level.sdc $own_blocks]
 
 # Read the constraints of the mode
 # The SDC picks its mode from SIGNOFF_MODE, as in the sign-off run, and the

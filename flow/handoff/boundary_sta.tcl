@@ -32,11 +32,28 @@ foreach entry $own_parasitics {
 }
 say "[llength $own_parasitics] parasitics files read"
 
-# Read the functional constraints on the built tree
+# Read the functional constraints on the built tree, with the port reference
+# taken from the top's own registers in both sessions
+# Read flat, the constraints' at_mean_arrival would also count the engines'
+# registers, and on top_route_16 it then chose one inside engine 7, 22.3 ps
+# later at FF than the top register that the session on the views chose: every
+# path to or from a top port moved by that much between the two sessions.
+source [file join [file dirname [file dirname [file dirname [info script]]]] scripts level_reference.tcl]
+set own_blocks {}
+foreach entry $own_parasitics {
+  if {[lindex $entry 0] ne ""} {
+    lappend own_blocks [lindex $entry 0]
+  }
+}
 set ::env(SIGNOFF_MODE) func
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
-read_sdc $own_sdc
+set own_reference ""
+read_sdc [level_reference_sdc $own_sdc $own_out/level.sdc $own_blocks]
+if {$own_reference eq ""} {
+  error "boundary_sta: the constraints set no port reference"
+}
+say "port reference $own_reference"
 set_propagated_clock [all_clocks]
 
 # Count loaded drivers without parasitics

@@ -1,6 +1,8 @@
 # Cell libraries of one corner
 
 # Read the kit's cells and the given macro views for a corner
+# A macro view's path may hold {corner} (slow, typical, fast) or {view} (ss,
+# tt, ff), which are replaced by the corner's names.
 # The kit holds its SIMPLE_RVT_FF library under two names, one a link to the
 # other, so only the first file of each family and flavour is read.
 proc read_corner {corner macro_libs} {
@@ -12,7 +14,8 @@ proc read_corner {corner macro_libs} {
       read_liberty -corner $corner [lindex $found 0]
     }
   }
+  set view [dict get {slow ss typical tt fast ff} $corner]
   foreach lib $macro_libs {
-    read_liberty -corner $corner [string map [list "{corner}" $corner] $lib]
+    read_liberty -corner $corner [string map [list "{corner}" $corner "{view}" $view] $lib]
   }
 }

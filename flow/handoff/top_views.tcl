@@ -1,6 +1,7 @@
 # Top timing view of one corner
 
 source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/derate_fold.tcl
 set corner $::env(HANDOFF_CORNER)
 
 # Read one corner alone
@@ -28,3 +29,7 @@ puts "handoff: wrote $::env(HANDOFF_OUT) at the $corner corner"
 set setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 set hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts "handoff: pfe_top at the $corner corner, worst setup slack $setup ps, worst hold slack $hold ps"
+
+# Derate figures for the view's setup and hold arcs, last, since they change
+# the constraints
+derate_fold $::env(HANDOFF_FOLD) clk
