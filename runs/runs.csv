@@ -55,3 +55,5 @@ top_route_16,recorded sign-off SIGNOFF PASS (29 passed),0 (signoff SS; latch bor
 ir_window_2,64-byte window IR on engine_route_7 (IR WINDOW PASS; VDD 0.450% VSS 0.449%),,,,,,,cc34c91 (engine_route_7)
 handoff_4,hand-off views and view-against-flat check on top_route_16 (8 of 112 groups over),,,,,,,cc34c91 (engine_route_7 and top_route_16)
 top_route_15 (hold patch ba324a1),hold patch stage on a copy of the swap stage database: failed (DPL-0050 no SLVT fillers after a clean route; nothing written),0 (flow script SS; before),0,-3.5 (FF; before),3276,0 (route of 38 nets),,ba324a1 (19 hold buffers; 50 min at 4 threads; fixed in 3215cd0)
+make_signoff_3,make signoff (both levels SIGNOFF PASS; 21 of 21 steps; lock not applicable in that clone),0 (signoff SS),0,+6.1 (FF; signoff),,0,,2b4df5b (engine_route_7 and top_route_16 kept)
+handoff_5,hand-off views with the derates folded into the setup and hold arcs (HANDOFF CHECK PASS; 0 of 112 groups over),,,,,,,23bbc4f (engine_route_7 and top_route_16)

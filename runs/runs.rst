@@ -150,3 +150,10 @@ Records
   top_route_16.
 - `handoff_4 <handoff_4.rst>`_: the same check on top_route_16: the same
   8 groups over the limit, each met in flat timing with room.
+- `make_signoff_3 <make_signoff_3.rst>`_: ``make signoff`` in a fresh clone
+  whose build folder held engine_route_7 and top_route_16: every stage
+  kept, both levels SIGNOFF PASS, 21 of 21 steps passing.
+- `handoff_5 <handoff_5.rst>`_: the cause of handoff_4's misses traced
+  (write_timing_model leaves the derates out; the comparison's flat session
+  took another port reference); the hand-off views now carry the derates
+  in their setup and hold arcs, and the comparison passes.

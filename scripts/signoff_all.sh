@@ -70,6 +70,10 @@ step clock_slew clock_slew
 step ir_window make final-ir-window
 step ir_assembled make final-ir-assembled
 
+# Hand-off views of both levels, and the top timed on the engine's views
+# against flat timing at every engine boundary
+step handoff make handoff-views handoff-check HANDOFF_THREADS=$(( jobs > 3 ? jobs / 2 : 1 ))
+
 # Summary of every item
 passed=0
 failed=0
