@@ -21,15 +21,9 @@ described in ``runs/``.
 
 .. note::
 
-   The design is not signed off. The clock, IR and open-item figures below
-   come from the layouts of make_signoff_2 (engine_route_2 and
-   top_route_7), the builds of release 1.0. Figures of other sections name
-   their own runs. A later engine, engine_route_3, meets the engine's IR
-   share (0.371% and 0.404%), hold and data slew, and misses clock slew at
-   TT at 33 pins; the top built on it (top_route_8) misses more timing
-   than top_route_7. Neither pair has been through ``make signoff``, so
-   this guide keeps the figures of make_signoff_2 (see the README for the
-   newer ones).
+   The clock, IR and power figures below come from the signed-off layouts,
+   engine_route_7 and top_route_16, as ``make signoff`` read them in
+   make_signoff_4. Figures of other sections name their own runs.
 
 Instantiating pfe_top
 ---------------------
@@ -191,40 +185,38 @@ Insertion delay from each level's ``clk`` pin:
 ========================================  =================  ==============  ==============  =================
 Path                                      SS (ps)            TT (ps)         FF (ps)         Run
 ========================================  =================  ==============  ==============  =================
-engine pin to engine registers, mean      299.5              218.0           172.5           make_signoff_2
-engine pin to engine registers, range     276.0 to 341.3     197.6 to 245.5  153.9 to 194.1  make_signoff_2
-top pin to the top's registers, mean      821.9              618.0           498.1           make_signoff_2
-top pin to the engines' clock pins        567.1 to 585.2     not given       363.4 to 377.5  top_route_7
-top pin to every register, engines in     713.7 to 902.7     529.8 to 686.4  422.5 to 562.8  make_signoff_2
+engine pin to engine registers, mean      299.9              218.4           173.2           make_signoff_4
+engine pin to engine registers, range     277.9 to 329.8     200.8 to 239.6  157.3 to 192.4  make_signoff_4
+top pin to the top's registers, mean      924.6              695.2           560.0           make_signoff_4
+top pin to the engines' clock pins, late  702.2 to 717.9     not given       440.7 to 459.0  handoff_5 views
+top pin to every register, engines in     889.2 to 984.2     669.0 to 749.0  535.1 to 617.2  make_signoff_4
 ========================================  =================  ==============  ==============  =================
 
-The means come from each level's sign-off run, the ranges from the
-project's skew check (``make final-skew-engine`` and ``make
-final-skew-top``) on the same layouts, and the engine pin arrivals from the
-top's final timing report.
+The register figures come from the project's skew check (``make
+final-skew-engine`` and ``make final-skew-top``, flat for the top). The
+engine pin arrivals are the late ones, with the 5% derate, of the top
+timed on the engine views at SS and FF.
 
 Port delays count from the mean clock arrival at the block's registers.
 Balance your tree so that the registers that drive and take the block's
 ports see the edge at the block's ``clk`` pin plus the top's mean insertion
-delay (821.9 ps at SS in make_signoff_2).
+delay (924.6 ps at SS in make_signoff_4).
 
 Skew against the specification's limits:
 
 =========================================  ======  =====================  ==================  ==================  ================
 Figure                                     Limit   SS                     TT                  FF                  Run
 =========================================  ======  =====================  ==================  ==================  ================
-register spread inside an engine           80 ps   65.3 ps                47.8 ps             40.2 ps             make_signoff_2
-register spread across the hierarchy       100 ps  189.0 ps (missed)      156.6 ps (missed)   140.3 ps (missed)   make_signoff_2
-engine port registers from the mean        40 ps   25.3 ps                21.1 ps             18.8 ps             make_signoff_2
-top port registers from the mean           40 ps   108.2 ps (missed)      88.2 ps (missed)    75.6 ps (missed)    make_signoff_2
+register spread inside an engine           80 ps   51.9 ps                38.8 ps             35.2 ps             make_signoff_4
+register spread across the hierarchy       100 ps  95.0 ps                80.0 ps             82.0 ps             make_signoff_4
+engine port registers from the mean        40 ps   22.0 ps                16.1 ps             12.8 ps             make_signoff_4
+top port registers from the mean           40 ps   34.3 ps                24.0 ps             26.5 ps             make_signoff_4
 =========================================  ======  =====================  ==================  ==================  ================
 
-Sign-off itself allows port registers 50 ps from the mean and reads 107.5,
-87.6 and 75.1 ps at the top (make_signoff_2). Its clock slew limit of 60 ps
-at TT is met in the engine and missed at the top on 214 of 6,319 register
-clock pins (225.0 ps worst, make_signoff_2). The north strip's registers
-arrive early because the routed clock departs from the tree's estimate
-(runs/top_route_7.rst).
+Sign-off itself allows port registers 50 ps from the mean and reads
+34.7 ps at the top and 22.0 ps in the engine. Its clock slew limit of
+60 ps is met at both levels: 31.4 ps at most in the engine and 34.7 ps at
+the top (make_signoff_4).
 
 Ports and timing
 ----------------
@@ -283,9 +275,9 @@ the levels, whose drops add, and each level's sign-off holds its own share:
 ==================================  =====  ========  =============================  ============
 Part                                Share  At 0.7 V  Measured (VDD, VSS)            Run
 ==================================  =====  ========  =============================  ============
-engine, from its M6 pins inward     0.6%   4.2 mV    0.852%, 0.840% (missed)        make_signoff_2
-top, bumps to engines and cells     1.8%   12.6 mV   0.955%, 1.040%                 make_signoff_2
-assembled at 1.25 times the virus   3.0%   21.0 mV   1.730%, 1.698%                 make_signoff_2
+engine, from its M6 pins inward     0.6%   4.2 mV    0.37%, 0.40%                   make_signoff_4
+top, bumps to engines and cells     1.8%   12.6 mV   1.04%, 1.09%                   make_signoff_4
+assembled at 1.25 times the virus   3.0%   21.0 mV   1.302%, 1.359%                 make_signoff_4
 power
 ==================================  =====  ========  =============================  ============
 
@@ -301,11 +293,11 @@ of the power-virus run of each level's bench:
 ==========================================  =========  ============
 Load                                        Power      Run
 ==========================================  =========  ============
-one engine                                  85.4 mW    make_signoff_2
+one engine                                  85.2 mW    make_signoff_4
 of which the seventeen macros               75.0 mW    make_signoff_1
 of which the engine's logic                 10.3 mW    make_signoff_1
-the top's own logic                         27.0 mW    top_route_5
-whole block, eight engines and the top      711.2 mW   make_signoff_2
+the top's own logic, by difference          38.0 mW    make_signoff_4
+whole block, eight engines and the top      719.5 mW   make_signoff_4
 ==========================================  =========  ============
 
 The whole block draws about 1.0 A at 0.7 V. Sign-off counts each macro at
@@ -411,7 +403,9 @@ so load them before you send payload. A status packet (opcode 6) reports
 whether a BIST has ended since reset and the mask of the last one. The
 BIST is run on the final netlist by the gate-level ``bist`` and
 ``bist_fault`` runs of both benches, the second against a memory model with
-a planted fault. Both passed at both levels in make_signoff_1 and make_signoff_2.
+a planted fault. Both pass at both levels in the gate-level runs of the
+sign-off runs of make_signoff_4, as they did in make_signoff_1 and
+make_signoff_2.
 
 Scan test
 ---------
@@ -447,14 +441,14 @@ Chain figure                           Value                       Run
 =====================================  ==========================  ==============
 top flops on each chain                773 to 790 (6,255 in all)   top_route_5
 flops on each engine chain             492 or 493                  make_signoff_1
-flops on each top chain, end to end    4,714 to 4,731              make_signoff_2
+flops on each top chain, end to end    4,715 to 4,730              make_signoff_4
 lockup latches on each chain           8                           top_route_5
 =====================================  ==========================  ==============
 
 The end-to-end lengths come from the project's scan shift simulation of
 the final netlist (``make final-scan-top``), which shifted a pattern through
-every chain in make_signoff_1, and the others from the stitching logs of
-the same build. Note that the ASAP7 scan flop has only an inverted output,
+every chain in make_signoff_4, and the others from the stitching logs of
+top_route_5 and make_signoff_1. Note that the ASAP7 scan flop has only an inverted output,
 so a pattern is inverted at every flop of a chain.
 
 Every macro is held idle while ``scan_en`` is high, so tables loaded by
@@ -503,6 +497,28 @@ driving cell would add its delay to every arc, and both would hide hold
 misses at your level. The SPEF of each corner comes from the one set of RC
 rules that the kit gives.
 
+``write_timing_model`` leaves the SDC's derates out of every arc. Your
+level derates a view's delay arcs with its own derates, but not its setup
+and hold arcs, so those would hold the underated delays of the data path
+and clock tree behind each input. The hand-off views of both levels
+therefore carry the derates in their setup and hold arcs: a session of the
+level alone launches each input at the ideal clock edge, reads how much the
+derates take from its worst setup and hold slack, and adds that to the
+input's arcs (``flow/handoff/derate_fold.tcl`` and ``fold_views.py``). On
+the signed-off builds that is 16.7 to 25.2 ps at SS and 8.9 to 13.8 ps at
+FF for the engine's inputs, and 49.6 to 63.7 ps at SS and 30.8 to 36.6 ps
+at FF for the top's (handoff_5). Do not derate the views' setup and hold
+arcs again. The engine views under ``build/pfe_engine/views``, which the
+top's layout stages read, are those without the fold.
+
+Each setup and hold arc is one figure, written with the input driven by a
+``BUFx4``. An input that your level drives with a slower edge takes a
+longer delay inside than the arc holds: the top drives each engine's
+``rst_n`` with 128 to 133 ps of slew at SS, and there the top timed on the
+engine views reads up to 31.4 ps more setup slack than flat timing
+(handoff_5). ``make handoff-check`` compares the two at every engine
+boundary and fails beyond 10% of the engine's insertion delay.
+
 The SRAMs are the kit's abstract ``fakeram_256x64`` and ``fakeram_256x128``
 models. They have a LEF and a typical Liberty view but no layout, so the
 GDS holds them as empty cells. They must be replaced by real memories of the
@@ -511,8 +527,8 @@ same size and pins before tape-out.
 Open and estimated items
 ------------------------
 
-These figures rest on models or are still open. The README and
-``signoff/pending`` give the figure and cause of each open item.
+These figures rest on models or on views. The README gives the figure and
+cause of each item that is still open.
 
 ==========================  =================================================  ==============
 Item                        State                                              Run
@@ -522,17 +538,12 @@ SRAM timing                 typical view only, with a 10% derate (218 ps
                             path through a macro is an estimate
 SRAM power                  abstract models, counted at 75.0 mW an engine,     make_signoff_1
                             so every power and IR figure is an estimate
-engine static drop          0.852% (VDD) and 0.840% (VSS) against 0.6%         make_signoff_2
-engine 64-byte window       0.574% (VDD) and 0.681% (VSS) against 0.6%         make_signoff_2
-engine hold                 -2.4 ps at FF on two scan inputs                   make_signoff_2
-engine data slew            15 pins over 320 ps at FF, worst 324.9 ps          make_signoff_2
-top timing                  setup -89.8 ps at SS, hold -49.8 ps at FF          make_signoff_2
-flat timing                 setup -167.2 ps at SS, hold -49.8 ps at FF         make_signoff_2
-top clock                   hierarchy spread 189.0 ps at SS against 100 ps,    make_signoff_2
-                            port registers up to 108.2 ps from the mean,
-                            214 clock pins over 60 ps of slew at TT
-top data slew               40 pins over 320 ps at SS                          make_signoff_2
-engine verdict at the top   open until the engine passes its own sign-off      make_signoff_2
-engine timing views         up to 143.4 ps more setup slack than flat timing   handoff_2
-                            at the engine scan inputs
+engine timing views         within the limit of flat timing at every           handoff_5
+                            boundary group; the reset inputs closest, up to
+                            31.4 ps more setup slack than flat against a
+                            limit of 32.5 ps
+top sign-off timing         times the engines by their unfolded views, as      make_signoff_4
+                            sign-off reads a hardened block's Liberty as
+                            given; flat timing of both netlists meets setup
+                            and hold at every corner in both modes
 ==========================  =================================================  ==============

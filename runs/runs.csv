@@ -57,3 +57,4 @@ handoff_4,hand-off views and view-against-flat check on top_route_16 (8 of 112 g
 top_route_15 (hold patch ba324a1),hold patch stage on a copy of the swap stage database: failed (DPL-0050 no SLVT fillers after a clean route; nothing written),0 (flow script SS; before),0,-3.5 (FF; before),3276,0 (route of 38 nets),,ba324a1 (19 hold buffers; 50 min at 4 threads; fixed in 3215cd0)
 make_signoff_3,make signoff (both levels SIGNOFF PASS; 21 of 21 steps; lock not applicable in that clone),0 (signoff SS),0,+6.1 (FF; signoff),,0,,2b4df5b (engine_route_7 and top_route_16 kept)
 handoff_5,hand-off views with the derates folded into the setup and hold arcs (HANDOFF CHECK PASS; 0 of 112 groups over),,,,,,,23bbc4f (engine_route_7 and top_route_16)
+make_signoff_4,make signoff (both levels SIGNOFF PASS with the lock compared; 22 of 22 steps with the hand-off check),0 (signoff SS),0,+6.1 (FF; signoff),,0,,76004b3 (engine_route_7 and top_route_16 kept)

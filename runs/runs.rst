@@ -157,3 +157,6 @@ Records
   (write_timing_model leaves the derates out; the comparison's flat session
   took another port reference); the hand-off views now carry the derates
   in their setup and hold arcs, and the comparison passes.
+- `make_signoff_4 <make_signoff_4.rst>`_: ``make signoff`` again in a
+  fresh clone beside the locked limits, with the hand-off check: both
+  levels SIGNOFF PASS, 22 of 22 steps passing; the design's sign-off.
