@@ -160,3 +160,6 @@ Records
 - `make_signoff_4 <make_signoff_4.rst>`_: ``make signoff`` again in a
   fresh clone beside the locked limits, with the hand-off check: both
   levels SIGNOFF PASS, 22 of 22 steps passing; the design's sign-off.
+- `repeat_top_1 <repeat_top_1.rst>`_: the top's hold patch stage made again
+  gives the same database byte for byte; the flavour swap stage gives the
+  same figures but six cells of another flavour.

@@ -175,8 +175,11 @@ Open, and measured by no check of the project unless one is named:
   violation.
 - The engine's buffer ECO does not repeat exactly at a fixed thread
   count (engine_route_7 against engine_route_6), so a rebuild from
-  committed files gives an equally routed but different engine; whether
-  the top's stages repeat exactly has not been tried.
+  committed files gives an equally routed but different engine. At the
+  top, the hold patch stage made again from the same input gives the same
+  database byte for byte, and the flavour swap stage the same figures but
+  six cells of the other flavour (runs/repeat_top_1.rst; cause not
+  traced); the stages before it were not tried.
 - The final fix stage's route of every net moves hold at FF by up to
   about 24 ps after its buffers are placed (top_route_15: +12.0 to -12.4
   ps, top_route_16: +12.0 to -9.6 ps). Whether the data wires or the kept
