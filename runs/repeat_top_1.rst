@@ -19,13 +19,13 @@ Flavour swap stage (``make top-eco-swap``, 15 minutes), from the same
 in its date line), and every ``eco_swap:`` line of the log is the same
 (143 swaps; setup 0.0 ps at every corner, hold +15.1 / +11.7 / -1.8 ps at
 SS / TT / FF before the patch stage). The database is not the same: six
-cells within 19 um of each other in the north strip, at x 834 to 852 um and y 277 to 279 um, took
-the other flavour of the two (``hold11676``, ``hold11677``, ``hold16954``,
-``hold16968``, ``input507``, ``input509``; LVT for RVT or back), three each
-way. Why was not traced. The swap rounds pick cells from
-``find_timing_paths`` at each corner, and cells on paths of equal slack
-may come in another order from a multi-threaded search; that is a guess,
-not a finding.
+cells within 19 um of each other in the north strip, at x 834 to 852 um
+and y 277 to 279 um, took the other flavour of the two (``hold11676``,
+``hold11677``, ``hold16954``, ``hold16968``, ``input507``, ``input509``;
+LVT for RVT or back), three each way. Why was not traced. The swap rounds
+pick cells from ``find_timing_paths`` at each corner, and cells on paths
+of equal slack may come in another order from a multi-threaded search;
+that is a guess, not a finding.
 
 So a rebuild from the committed files reproduces the hold patch stage on
 the same input, but not the swap stage, and every stage after it then
