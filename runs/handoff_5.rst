@@ -21,10 +21,11 @@ Three probes on the same builds, run before the change:
    so each of those held the underated delays of the data path and clock
    tree inside the engine.
 2. handoff_4's flat sessions again, with every cell and net inside the
-   engines at a derate of 1.0 (``/var/cache/derate_exp``). The view's
-   lead over flat timing fell from +52.1 to +29.8 ps at the reset inputs
-   (setup at SS) and from +19.9 to +8.7 ps at the candidate inputs (hold at
-   FF), but only from +28.8 to +24.1 ps at engine 4's scan output.
+   engines at a derate of 1.0 (``/var/cache/derate_exp``). The slack
+   that the views read above flat timing fell from +52.1 to +29.8 ps at
+   the reset inputs (setup at SS) and from +19.9 to +8.7 ps at the
+   candidate inputs (hold at FF), but only from +28.8 to +24.1 ps at
+   engine 4's scan output.
 3. Path reports of that scan output and of engine 1's reset input, on the
    views and flat (``/var/cache/scanout_exp``). The scan output's hold check
    counts from the port reference that the top's constraints choose with
@@ -72,7 +73,8 @@ TT         11.7 to 18.0    37.0 to 46.4
 FF         8.9 to 13.8     30.8 to 36.6
 =========  ==============  ==============
 
-The largest leads of the views over flat timing, in ps:
+How much more slack the views read than flat timing, in ps, at the
+largest:
 
 ==========================  ==============  ==============  ==============
 Group                       handoff_4       handoff_5       limit
@@ -85,9 +87,26 @@ any group, hold at FF       +28.8           +8.7            19.4
 ==========================  ==============  ==============  ==============
 
 Where the fold overshoots, the views now read less slack than flat timing:
-setup at SS at the candidate inputs by 15.0 to 21.6 ps and at the stream
-inputs by 5.2 to 12.8 ps, hold at FF at the reset inputs by 3.0 to 10.1 ps.
-The check judges the distance either way.
+setup at SS at the candidate inputs by 15.0 to 21.6 ps (handoff_4: 1.6 to
+8.2 ps more) and at the stream inputs by 5.2 to 12.8 ps (handoff_4: 3.9 to
+11.5 ps more), hold at FF at the reset inputs by 3.0 to 10.1 ps (handoff_4:
+1.7 to 8.8 ps more). Why flat timing loses less to the derates there than
+the engine alone does was not traced. The check judges the distance
+either way.
+
+The check is still seen to fail on a bad input: ``make check-demo-handoff
+HANDOFF_DIR=/var/cache/handoff17``, with the slow engine view standing in
+for the fast one::
+
+   HANDOFF CHECK FAIL: 56 engine boundary groups off flat timing, first: hold at FF: u_engine_0 candidate in reads 25.0 ps on the view and 59.9 ps flat (-34.9 ps, limit 32.5 ps)
+   DEMO PASS: the comparison fails on hold at FF when the fast view is the slow one
+
+and flat timing, whose port reference moved into
+``scripts/level_reference.tcl``, still fails on its planted slow path
+(``make check-demo-timing``)::
+
+   FLAT TIMING FAIL: 1 misses in pfe_engine with 0 block parasitics at SS in func, first: func SS: setup WNS -132820.8 ps, TNS -132820.8 ps, 1 failing endpoints (paths in /var/cache/pfe-build/checks/demo_timing/check/func_SS/paths.rpt)
+   flat_timing_slow_path: PASS, the flat timing check fails on the path into u_queue.g_entry[29].stored[17]$_DFF_P_
 
 Over the whole top, the views read setup 0.0 ps at SS (flat 0.0) and hold
 5.0 ps at FF (flat 3.1); with the unfolded views handoff_4 read 6.1 ps.

@@ -59,3 +59,4 @@ make_signoff_3,make signoff (both levels SIGNOFF PASS; 21 of 21 steps; lock not 
 handoff_5,hand-off views with the derates folded into the setup and hold arcs (HANDOFF CHECK PASS; 0 of 112 groups over),,,,,,,23bbc4f (engine_route_7 and top_route_16)
 make_signoff_4,make signoff (both levels SIGNOFF PASS with the lock compared; 22 of 22 steps with the hand-off check),0 (signoff SS),0,+6.1 (FF; signoff),,0,,76004b3 (engine_route_7 and top_route_16 kept)
 repeat_top_1,top's hold patch and flavour swap stages made again on a copy of top_route_16 (patch identical; swap differs in 6 cells' flavours),,,,,,,f24d8a0 (top_route_16 copy)
+handoff_6,hand-off views after the sessions' common loading became one procedure (views and SDCs identical to make_signoff_4's; HANDOFF CHECK PASS),,,,,,,committed with it (engine_route_7 and top_route_16)

@@ -163,3 +163,6 @@ Records
 - `repeat_top_1 <repeat_top_1.rst>`_: the top's hold patch stage made again
   gives the same database byte for byte; the flavour swap stage gives the
   same figures but six cells of another flavour.
+- `handoff_6 <handoff_6.rst>`_: the hand-off views written again after the
+  sessions' common loading became one procedure: the same views, the same
+  comparison.

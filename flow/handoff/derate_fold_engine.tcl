@@ -5,10 +5,7 @@
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/derate_fold.tcl
 set corner $::env(HANDOFF_CORNER)
-define_corners $corner
-read_corner $corner $::env(HANDOFF_MACRO_LIBS)
-read_db $::env(HANDOFF_ODB)
-read_spef $::env(HANDOFF_SPEF)
+read_corner_session $corner $::env(HANDOFF_MACRO_LIBS) $::env(HANDOFF_ODB) $::env(HANDOFF_SPEF)
 set ::env(SDC_FOR_VIEWS) 1
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1

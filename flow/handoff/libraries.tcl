@@ -5,6 +5,15 @@
 # tt, ff), which are replaced by the corner's names.
 # The kit holds its SIMPLE_RVT_FF library under two names, one a link to the
 # other, so only the first file of each family and flavour is read.
+# Start a session of one corner alone: its cells and macro views, the
+# database and its parasitics
+proc read_corner_session {corner macro_libs odb spef} {
+  define_corners $corner
+  read_corner $corner $macro_libs
+  read_db $odb
+  read_spef $spef
+}
+
 proc read_corner {corner macro_libs} {
   set tag [dict get {slow SS typical TT fast FF} $corner]
   set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM

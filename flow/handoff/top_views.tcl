@@ -8,10 +8,7 @@ set corner $::env(HANDOFF_CORNER)
 # With several corners loaded every view takes the slow clock-to-output, so
 # each corner gets a session of its own. The engines are read as their own
 # view of the same corner.
-define_corners $corner
-read_corner $corner $::env(HANDOFF_MACRO_LIBS)
-read_db $::env(HANDOFF_ODB)
-read_spef $::env(HANDOFF_SPEF)
+read_corner_session $corner $::env(HANDOFF_MACRO_LIBS) $::env(HANDOFF_ODB) $::env(HANDOFF_SPEF)
 
 # Read the functional constraints without a driving cell on the clock port
 read_sdc $::env(HANDOFF_SDC)
