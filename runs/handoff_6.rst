@@ -3,8 +3,8 @@ handoff_6
 
 ``make handoff-views handoff-check HANDOFF_DIR=/var/cache/handoff18
 HANDOFF_THREADS=6`` on engine_route_7 and top_route_16, after the
-loading that the engine's derate session and the top's view session
-shared (corner, cells and macro views, database, parasitics) was moved
+loading common to the engine's derate session and the top's view session
+(corner, cells and macro views, database, parasitics) was moved
 into one procedure, ``read_corner_session`` in
 ``flow/handoff/libraries.tcl``, from the checkout with that change not yet
 committed. Every Liberty view of both levels (SS, TT, FF) and both

@@ -21,7 +21,7 @@ stage, engine_route_7 and top_route_16, and did not route them again.
 make_signoff_3, in a clone of commit 2b4df5b, had ended alike (21 of 21
 steps, without the hand-off comparison, and with the limits' lock not
 compared there). `signoff/pending` is empty. Later commits change records
-and documents, and move the loading that two hand-off sessions share into
+and documents, and move the loading common to two hand-off sessions into
 one procedure, after which the hand-off views came out byte for byte the
 same (runs/handoff_6.rst).
 
