@@ -9,6 +9,11 @@
 # miss, at any corner, after the swaps, and routes only the nets of the new
 # buffers, so that no other net moves. Each path gets its buffers at the
 # cell input along it with the most setup room at SS, as in the fix step.
+# A path without setup room for a buffer gets flavour swaps instead, which
+# need no route: in top_route_17, 18 endpoints of north port 0's out_data,
+# fed from st_data through hold buffers and one LVT OA21, had 23.3 ps of
+# setup at SS against the 45 ps that a buffer and the margin take, and one
+# of them stayed at -1.0 ps of hold at FF (sign-off read the same).
 # ECO_ODB is the swap stage's database and ECO_SPEF that stage's extracted
 # wires, which stand unchanged, since a swap keeps every footprint and pin.
 
@@ -118,6 +123,7 @@ proc pin_room {name} {
 }
 set wanted [dict create]
 set skipped 0
+set no_room {}
 foreach miss $misses {
   lassign $miss corner endpoint_name slack deficit inputs
   set need [expr {min(4, int(ceil($deficit / [dict get $buffer_delay $corner])))}]
@@ -134,7 +140,8 @@ foreach miss $misses {
   }
   set count [expr {min($need, $best)}]
   if {$count < 1} {
-    puts "eco_patch: no setup room on the path to $endpoint_name"
+    puts "eco_patch: no setup room for a buffer on the path to $endpoint_name"
+    lappend no_room $miss
     incr skipped
     continue
   }
@@ -152,18 +159,86 @@ foreach miss $misses {
     }
   }
 }
-puts "eco_patch: [llength $misses] endpoints under target, $skipped without setup room"
+puts "eco_patch: [llength $misses] endpoints under target, $skipped without setup room for a buffer"
 
-if {![dict size $wanted]} {
-  file copy -force $::env(ECO_ODB) $::env(ECO_OUT)
-  puts "eco_patch: nothing to change, routed database copied"
-  exit
+# Flavour swaps on the paths without room for a buffer. A path's cells that
+# have a slower flavour (SLVT to LVT, LVT to RVT), registers, clock gates
+# and macros left out, are tried from the one with the most setup slack
+# down, each swap read again at once on the unchanged wires: it stays only
+# if every path through the cell keeps ECO_SETUP_MARGIN of setup at every
+# corner, and the path's endpoint then gains hold. Swaps end at the target.
+proc hold_at {endpoint corner} {
+  set path_end [find_timing_paths -path_delay min -corner $corner -to [get_pins $endpoint]]
+  return [expr {[llength $path_end] ? [get_property [lindex $path_end 0] slack] : 1e6}]
 }
+proc setup_through {pin} {
+  set worst 1e6
+  foreach corner {slow typical fast} {
+    set path_end [find_timing_paths -path_delay max -corner $corner -through $pin]
+    if {[llength $path_end]} {
+      set worst [expr {min($worst, [get_property [lindex $path_end 0] slack])}]
+    }
+  }
+  return $worst
+}
+set swapped 0
+set swapped_cells [dict create]
+foreach miss $no_room {
+  lassign $miss corner endpoint_name slack deficit inputs
+  set target [expr {$slack + $deficit}]
+  set candidates {}
+  foreach pin $inputs {
+    set cell [get_cells -of_objects $pin]
+    set cell_name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {[regexp {^(DLL|DHL|ICG|SDF|DFF|fakeram|pfe_engine)} $master] || [dict exists $swapped_cells $cell_name]
+        || ![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem vt]} {
+      continue
+    }
+    set slower $stem[expr {$vt eq "SL" ? "L" : "R"}]
+    if {[[ord::get_db] findMaster $slower] eq "NULL"} {
+      continue
+    }
+    set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+    lappend candidates [list [setup_through $output] $cell $master $slower $output]
+  }
+  set before [hold_at $endpoint_name $corner]
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate room cell master slower output
+    set now [hold_at $endpoint_name $corner]
+    if {$now >= $target || $room < $setup_margin} {
+      break
+    }
+    replace_cell $cell $slower
+    set setup [setup_through $output]
+    set after [hold_at $endpoint_name $corner]
+    if {$setup < $setup_margin || $after <= $now} {
+      replace_cell $cell $master
+      puts [format "eco_patch: %s to %s undone (setup %.1f ps, hold %.1f to %.1f ps at %s)" \
+        [get_full_name $cell] $slower $setup $now $after $corner]
+      continue
+    }
+    dict set swapped_cells [get_full_name $cell] $slower
+    incr swapped
+    puts [format "eco_patch: %s to %s, setup through it %.1f ps, hold at %s %.1f to %.1f ps" \
+      [get_full_name $cell] $slower $setup $endpoint_name $now $after]
+  }
+  puts [format "eco_patch: %s hold at %s %.1f to %.1f ps after the swaps" $endpoint_name $corner $before \
+    [hold_at $endpoint_name $corner]]
+}
+puts "eco_patch: $swapped flavour swaps"
+report_state "after the swaps"
+
 if {[setting ECO_DRY_RUN 0]} {
   dict for {name entry} $wanted {
     puts "eco_patch: would put [lindex $entry 1] buffers at $name"
   }
   puts "eco_patch: dry run, nothing written"
+  exit
+}
+if {![dict size $wanted]} {
+  write_db $::env(ECO_OUT)
+  puts "eco_patch: no buffer to place, wrote $::env(ECO_OUT) with $swapped flavour swaps"
   exit
 }
 
