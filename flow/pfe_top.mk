@@ -65,7 +65,7 @@ TOP_INPUTS.eco-final = $(TOP_BUILD)/eco_final_clock.odb flow/pfe_top/eco_final.t
   flow/pfe_top/stage_report.tcl constraints/pfe_top.sdc $(ENGINE_LIB) $(ENGINE_TYPICAL_LIB) $(ENGINE_FAST_LIB)
 TOP_INPUTS.eco-swap = $(TOP_BUILD)/eco_final.odb flow/pfe_top/eco_swap.tcl constraints/pfe_top.sdc \
   $(ENGINE_LIB) $(ENGINE_TYPICAL_LIB) $(ENGINE_FAST_LIB)
-TOP_INPUTS.eco-patch = $(TOP_BUILD)/eco_swap.odb flow/pfe_top/eco_patch.tcl \
+TOP_INPUTS.eco-patch = $(TOP_BUILD)/eco_swap.odb flow/pfe_top/eco_patch.tcl flow/pfe_top/clock_procs.tcl \
   constraints/pfe_top.sdc $(ENGINE_LIB) $(ENGINE_TYPICAL_LIB) $(ENGINE_FAST_LIB)
 TOP_INPUTS.final = $(TOP_BUILD)/eco_patch.odb flow/pfe_top/final_prepare.tcl flow/pfe_top/final_report.tcl $(ENGINE_GDS)
 TOP_INPUTS.routed-picture = $(TOP_BUILD)/final/6_final.odb flow/pfe_top/picture.py

@@ -14,6 +14,13 @@
 # fed from st_data through hold buffers and one LVT OA21, had 23.3 ps of
 # setup at SS against the 45 ps that a buffer and the margin take, and one
 # of them stayed at -1.0 ps of hold at FF (sign-off read the same).
+# Ahead of that, port registers whose clock arrival lies further from the
+# mean of the top's registers than ECO_PORT_OFFSET_TARGET at some corner get
+# the clock buffers in front of their clock gate, those that drive nothing
+# else, swapped one flavour faster (or slower): in top_route_18 the own
+# skew check read north port 0's six out_data registers behind one gate
+# +41.2 ps from the mean at FF (-4.8 ps at SS), over the specification's
+# 40 ps, behind a long trunk branch whose wire delay does not shrink at FF.
 # ECO_ODB is the swap stage's database and ECO_SPEF that stage's extracted
 # wires, which stand unchanged, since a swap keeps every footprint and pin.
 
@@ -67,6 +74,213 @@ proc report_state {label} {
     [sta::max_slew_violation_count]]
 }
 report_state "routed"
+
+# Port registers' clock arrival against the mean of the top's registers, as
+# the own skew check reads it: the mid-point of the early and late arrival
+# at each corner, engines' registers left out, and a port register any
+# register that a port's fan-out or an output's fan-in reaches first (the
+# clock and scan_en left out, since functional mode holds scan_en)
+set offset_target [setting ECO_PORT_OFFSET_TARGET 40.0]
+source flow/pfe_top/clock_procs.tcl
+proc arrival_at {pin} {
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $found clk]} {
+    return {}
+  }
+  return [dict map {corner time} [dict get $found clk] {expr {$time * 1e12}}]
+}
+lassign [::clock_arrival::measure clk] clock_name register_arrivals arrival_means
+set level_times {}
+dict for {pin corners} $register_arrivals {
+  dict for {corner time} $corners {
+    dict lappend level_times $corner [expr {$time * 1e12}]
+  }
+}
+set level_means [dict map {corner values} $level_times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+puts "eco_patch: level register mean (ps) [join [lmap {corner mean} $level_means {format {%s %.1f} $corner $mean}] {, }]"
+set port_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ne "scan_en"} {
+    lappend port_inputs $port
+  }
+}
+set port_cells [dict create]
+foreach pin [get_fanout -from $port_inputs -endpoints_only -flat -trace_arcs enabled] {
+  if {![$pin is_top_level_port]} {
+    dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled] {
+  if {![$pin is_top_level_port]} {
+    dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+proc worst_offset {pins} {
+  global level_means
+  set worst 0.0
+  foreach pin $pins {
+    dict for {corner time} [arrival_at $pin] {
+      set offset [expr {$time - [dict get $level_means $corner]}]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+      }
+    }
+  }
+  return $worst
+}
+# The clock gate or buffer that drives a register's clock pin, and the
+# buffers in front of it that drive nothing else, nearest first
+proc net_driver {net} {
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "output"} {
+      return [get_cells -of_objects $pin]
+    }
+  }
+  return ""
+}
+proc clock_chain {pin} {
+  set driver [net_driver [get_nets -of_objects $pin]]
+  if {$driver eq ""} {
+    return {}
+  }
+  set chain {}
+  set cell $driver
+  while 1 {
+    set input [get_pins -quiet [get_full_name $cell]/[expr {[string match ICG* [get_property $cell ref_name]] ? "CLK" : "A"}]]
+    if {$input eq ""} {
+      break
+    }
+    set net [get_nets -quiet -of_objects $input]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] != 2} {
+      break
+    }
+    set next [net_driver $net]
+    if {$next eq "" || ![string match BUF* [get_property $next ref_name]]} {
+      break
+    }
+    lappend chain $next
+    set cell $next
+  }
+  return [list $driver $chain]
+}
+set offset_gates [dict create]
+dict for {pin corners} $register_arrivals {
+  if {![dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
+    continue
+  }
+  set offset [worst_offset [list $pin]]
+  if {abs($offset) > $offset_target} {
+    lassign [clock_chain $pin] gate chain
+    if {$gate ne ""} {
+      dict set offset_gates [get_full_name $gate] [list $gate $chain]
+      puts [format "eco_patch: port register %s %+.1f ps from the mean, behind %s" [get_full_name $pin] $offset [get_full_name $gate]]
+    }
+  }
+}
+# A late gate loses the delay buffers in front of it one at a time, until
+# its registers are within the target; an early one is only reported. Then
+# the inputs of the gate's registers and of the gate itself that lack setup
+# get their paths' cells one flavour faster, each swap read again at once
+# and undone unless the input gains setup and every path through the cell
+# keeps the hold target.
+# The shortened clock net is routed again with the hold buffers' nets.
+set route_nets [dict create]
+set clock_cuts 0
+set setup_swaps 0
+dict for {gate_name entry} $offset_gates {
+  lassign $entry gate chain
+  set group {}
+  set output [lindex [get_pins -of_objects $gate -filter "direction == output"] 0]
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output]] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+      lappend group $pin
+    }
+  }
+  set before [worst_offset $group]
+  if {$before < 0} {
+    puts [format "eco_patch: %d registers behind %s %+.1f ps from the mean, early: left as they are" \
+      [llength $group] $gate_name $before]
+    continue
+  }
+  set clock_input [sta::sta_to_db_pin [get_pins [get_full_name $gate]/[expr {[string match ICG* [get_property $gate ref_name]] ? "CLK" : "A"}]]]
+  while {[worst_offset $group] > $offset_target} {
+    set net [$clock_input getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || ![string match clkdelay_* [[$driver getInst] getName]]} {
+      puts "eco_patch: no delay buffer left in front of $gate_name"
+      break
+    }
+    set name [[$driver getInst] getName]
+    if {![shorten_chain [list $clock_input]]} {
+      break
+    }
+    dict set route_nets [[$clock_input getNet] getName] [$clock_input getNet]
+    incr clock_cuts
+    puts [format "eco_patch: %s taken out in front of %s, offset %+.1f ps (the shortened net unextracted)" $name $gate_name \
+      [worst_offset $group]]
+  }
+  # Setup into the gate's registers and into the gate's own enable, whose
+  # clock now comes earlier too
+  set receivers [list $gate]
+  foreach pin $group {
+    lappend receivers [get_cells -of_objects $pin]
+  }
+  foreach receiver $receivers {
+    foreach input [get_pins -of_objects $receiver -filter "direction == input"] {
+      if {[get_property $input is_clock]} {
+        continue
+      }
+      set slack [get_property $input slack_max]
+      if {$slack eq "" || $slack >= $setup_margin} {
+        continue
+      }
+      set path_end [lindex [find_timing_paths -path_delay max -to $input] 0]
+      set candidates {}
+      foreach point [get_property $path_end points] {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin direction] ne "output" || [catch {get_cells -of_objects $point_pin} cell] || $cell eq ""} {
+          continue
+        }
+        set master [get_property $cell ref_name]
+        if {[regexp {^(DLL|DHL|ICG|SDF|DFF|fakeram|pfe_engine)} $master] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
+          continue
+        }
+        set faster $stem[expr {$vt eq "R" ? "L" : "SL"}]
+        if {[[ord::get_db] findMaster $faster] eq "NULL"} {
+          continue
+        }
+        set hold [get_property $point_pin slack_min]
+        lappend candidates [list [expr {$hold eq "" ? 1e6 : $hold}] $cell $master $faster $point_pin]
+      }
+      foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+        lassign $candidate hold cell master faster point_pin
+        set now [get_property $input slack_max]
+        if {$now >= $setup_margin} {
+          break
+        }
+        if {$hold < $hold_target} {
+          break
+        }
+        replace_cell $cell $faster
+        set after [get_property $input slack_max]
+        set hold_after [get_property $point_pin slack_min]
+        if {$after <= $now || ($hold_after ne "" && $hold_after < $hold_target)} {
+          replace_cell $cell $master
+          continue
+        }
+        incr setup_swaps
+        puts [format "eco_patch: %s to %s, setup at %s %.1f to %.1f ps, hold through it %.1f ps" \
+          [get_full_name $cell] $faster [get_full_name $input] $now $after $hold_after]
+      }
+      puts [format "eco_patch: setup at %s %.1f to %.1f ps" [get_full_name $input] $slack [get_property $input slack_max]]
+    }
+  }
+  puts [format "eco_patch: %d registers behind %s, offset %+.1f to %+.1f ps" [llength $group] $gate_name $before \
+    [worst_offset $group]]
+}
+puts "eco_patch: $clock_cuts clock delay buffers taken out, $setup_swaps cells one flavour faster"
+report_state "after the clock edits (shortened nets unextracted)"
 
 proc is_engine_pin {pin} {
   return [expr {![catch {sta::sta_to_db_pin $pin} iterm] && $iterm ne "NULL" && $iterm ne "" \
@@ -236,7 +450,7 @@ if {[setting ECO_DRY_RUN 0]} {
   puts "eco_patch: dry run, nothing written"
   exit
 }
-if {![dict size $wanted]} {
+if {![dict size $wanted] && ![dict size $route_nets]} {
   write_db $::env(ECO_OUT)
   puts "eco_patch: no buffer to place, wrote $::env(ECO_OUT) with $swapped flavour swaps"
   exit
@@ -302,14 +516,16 @@ puts "eco_patch: $added hold buffers"
 
 # Legalize the new buffers two sites clear of their neighbours, as in the
 # other ECO stages (DRT-1231 on a register pin beside a new cell with one)
-set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 2 -right 2
-detailed_placement
+if {[llength $new_cells]} {
+  set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 2 -right 2
+  detailed_placement
+}
 foreach inst $locked_here {
   $inst setPlacementStatus PLACED
 }
 
 # Route again only the nets of the new buffers
-set changed_nets [dict create]
+set changed_nets $route_nets
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
