@@ -196,3 +196,11 @@ Records
   SIGNOFF PASS (setup +3.8 ps at SS, hold +7.0 ps at FF, 30,423 um2).
 - `top_route_17 <top_route_17.rst>`_: the top on engine_route_14's views,
   from synthesis at twelve threads, through its final stage: hold -0.5 ps at FF in the flow's report; not signed off.
+- `top_route_18 <top_route_18.rst>`_: top_route_17 from its hold patch
+  stage, which now swaps a path's cells one flavour slower where no buffer
+  fits: hold at FF from -1.0 to +2.1 ps; its recorded sign-off ends in
+  SIGNOFF PASS, and the own skew check fails at one gate's port registers
+  (+41.2 ps from the mean at FF, limit 40).
+- `make_signoff_5 <make_signoff_5.rst>`_: ``make signoff`` in the kept
+  build folder on engine_route_14 and top_route_18: both levels SIGNOFF
+  PASS, 21 of 22 steps passing (``skew_top`` fails).

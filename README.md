@@ -11,41 +11,36 @@ into one port. Each engine holds 16 `fakeram_256x64` banks and one
 
 ![Routed top (top_route_16), eight engines around the spine, top logic in the strips and channels](runs/top_routed.png)
 
-The design is **not signed off** at its current RTL. The last layouts
-that were signed off, engine_route_7 and top_route_16 (`make signoff` in a
-fresh clone of commit 76004b3, make_signoff_4, runs/make_signoff_4.rst,
-both levels in SIGNOFF PASS and 22 of 22 steps passing), are of the RTL
-before commit db4f7a6. That RTL misses the latency target in one case: a
-beat that follows the last record of a busy beat, behind beats that flag
-nothing, has its first candidate on `cd_data` in cycle 9 (limit 8). The
-engine RTL of commit 02bce9f places it in cycle 6 (runs/latency_behind_1.rst),
-and `signoff/pending` holds the miss until layouts of that RTL are signed
-off at both levels. At that RTL the engine is signed off and the top is
-not:
+At its current RTL the design is signed off at both levels, and one own
+check of the top fails. `make signoff SIGNOFF_JOBS=14` in the kept build
+folder from commit 5b12239 (make_signoff_5, runs/make_signoff_5.rst) ends
+both sign-off runs in **SIGNOFF PASS** and passes 21 of its 22 steps:
 
-- engine_route_14, the mended engine at the outline fixed at RTL freeze
-  (245.484 x 123.93 um, 30,423 um2), ends its recorded sign-off run
-  (`signoff run signoff/pfe_engine.toml --record`) in **SIGNOFF PASS**
-  with 28 checks passing, DRC and LVS among them: setup +3.8 ps at SS,
-  hold +7.0 ps at FF, static drop 0.39% (runs/engine_route_14.rst,
-  runs/signoff_pfe_engine.txt). `runs/engine_routed.png` is its picture
-  (`make engine-routed-picture`). At that outline the stock global route
-  left long bank-data and match nets on M2 and M3 and its repair began
-  at -753.4 ps (engine_route_13); the engine's global route now assigns
-  layers by resistance. engine_route_14 was built in the kept build
-  folder from engine_route_13's placement and tree at 14 threads, not in
-  a `make signoff` run from an empty folder.
-- engine_route_12, the mended engine with its outline sized at 53% of the
-  mended netlist (30,490 um2, over the limit of 30,425), is superseded.
-- The top has not been signed off on the mended engine. top_route_17, the
-  top on engine_route_14's views (`make top-final` at twelve threads),
-  started at 09:16; its detailed route ended with no violation, and it
-  reached its final stage, where the flow's own report reads setup met
-  and hold -0.5 ps at FF at one endpoint, a miss: its hold patch stage
-  left 18 endpoints under target for want of setup room
-  (runs/top_route_17.rst). Its sign-off run, the top's own checks and the
-  hand-off were not run; `make signoff SIGNOFF_JOBS=14` in the same build
-  folder keeps every stage whose inputs are unchanged.
+- engine_route_14, the engine of the RTL of commit 02bce9f at the outline
+  fixed at RTL freeze (245.484 x 123.93 um, 30,423 um2): 28 checks pass,
+  DRC and LVS among them; setup +3.8 ps at SS, hold +7.0 ps at FF, static
+  drop 0.39% (runs/engine_route_14.rst, runs/signoff_pfe_engine.txt).
+  `runs/engine_routed.png` is its picture. It was built in the kept build
+  folder from engine_route_13's placement and tree at 14 threads.
+- top_route_18, the top on engine_route_14's views (top_route_17 taken
+  again from its hold patch stage, which now swaps a path's cells one
+  flavour slower where no hold buffer fits its setup room): 29 checks
+  pass, DRC and LVS among them; setup met, hold +2.1 ps at FF, static
+  drop 1.13% (runs/top_route_18.rst). `runs/top_routed.png` is its
+  picture.
+- The failing step is the own clock skew check of the top: six port
+  registers of north port 0 behind one clock gate lie +41.2 ps from the
+  top's mean register arrival at FF, over the specification's 40 ps
+  (sign-off's port skew check reads 42.4 ps against its 50 ps and
+  passes). The hold patch stage of commit 8091ffa takes a clock delay
+  buffer out in front of that gate; no run of it is recorded here yet.
+
+The RTL before commit db4f7a6 placed a beat's first candidate in cycle 9
+(limit 8) when the beat followed the last record of a busy beat behind
+beats that flag nothing; the RTL of commit 02bce9f places it in cycle 6
+(runs/latency_behind_1.rst), and engine_route_14 and top_route_18 are of
+that RTL. The layouts signed off before it, engine_route_7 and
+top_route_16 (make_signoff_4 on commit 76004b3), are superseded.
 
 Every layout figure of the table below is of the signed-off layouts of
 commit 76004b3 unless a row names a later run; the engine rows name
