@@ -22,8 +22,8 @@ described in ``runs/``.
 .. note::
 
    The clock, IR and power figures below come from the signed-off layouts,
-   engine_route_7 and top_route_16, as ``make signoff`` read them in
-   make_signoff_4. Figures of other sections name their own runs.
+   engine_route_14 and top_route_19, as ``make signoff`` read them in
+   make_signoff_6. Figures of other sections name their own runs.
 
 Instantiating pfe_top
 ---------------------
@@ -185,11 +185,11 @@ Insertion delay from each level's ``clk`` pin:
 ========================================  =================  ==============  ==============  =================
 Path                                      SS (ps)            TT (ps)         FF (ps)         Run
 ========================================  =================  ==============  ==============  =================
-engine pin to engine registers, mean      299.9              218.4           173.2           make_signoff_4
-engine pin to engine registers, range     277.9 to 329.8     200.8 to 239.6  157.3 to 192.4  make_signoff_4
-top pin to the top's registers, mean      924.6              695.2           560.0           make_signoff_4
+engine pin to engine registers, mean      294.5              212.9           166.5           make_signoff_6
+engine pin to engine registers, range     268.7 to 328.2     194.0 to 241.3  150.5 to 192.0  make_signoff_6
+top pin to the top's registers, mean      935.4              702.0           564.4           make_signoff_6
 top pin to the engines' clock pins, late  702.2 to 717.9     not given       440.7 to 459.0  handoff_5 views
-top pin to every register, engines in     889.2 to 984.2     669.0 to 749.0  535.1 to 617.2  make_signoff_4
+top pin to every register, engines in     898.0 to 986.3     679.4 to 752.5  541.5 to 616.4  make_signoff_6
 ========================================  =================  ==============  ==============  =================
 
 The register figures come from the project's skew check (``make
@@ -200,23 +200,23 @@ timed on the engine views at SS and FF.
 Port delays count from the mean clock arrival at the block's registers.
 Balance your tree so that the registers that drive and take the block's
 ports see the edge at the block's ``clk`` pin plus the top's mean insertion
-delay (924.6 ps at SS in make_signoff_4).
+delay (935.4 ps at SS in make_signoff_6).
 
 Skew against the specification's limits:
 
 =========================================  ======  =====================  ==================  ==================  ================
 Figure                                     Limit   SS                     TT                  FF                  Run
 =========================================  ======  =====================  ==================  ==================  ================
-register spread inside an engine           80 ps   51.9 ps                38.8 ps             35.2 ps             make_signoff_4
-register spread across the hierarchy       100 ps  95.0 ps                80.0 ps             82.0 ps             make_signoff_4
-engine port registers from the mean        40 ps   22.0 ps                16.1 ps             12.8 ps             make_signoff_4
-top port registers from the mean           40 ps   34.3 ps                24.0 ps             26.5 ps             make_signoff_4
+register spread inside an engine           80 ps   59.5 ps                47.3 ps             41.5 ps             make_signoff_6
+register spread across the hierarchy       100 ps  88.3 ps                73.1 ps             74.9 ps             make_signoff_6
+engine port registers from the mean        40 ps   25.9 ps                22.2 ps             19.9 ps             make_signoff_6
+top port registers from the mean           40 ps   37.4 ps                22.8 ps             38.0 ps             make_signoff_6
 =========================================  ======  =====================  ==================  ==================  ================
 
 Sign-off itself allows port registers 50 ps from the mean and reads
-34.7 ps at the top and 22.0 ps in the engine. Its clock slew limit of
-60 ps is met at both levels: 31.4 ps at most in the engine and 34.7 ps at
-the top (make_signoff_4).
+39.2 ps at the top and 25.9 ps in the engine. Its clock slew limit of
+60 ps is met at both levels: 43.4 ps at most in the engine and 36.2 ps at
+the top (make_signoff_6).
 
 Ports and timing
 ----------------
@@ -276,9 +276,9 @@ the levels, whose drops add, and each level's sign-off holds its own share:
 ==================================  =====  ========  =============================  ============
 Part                                Share  At 0.7 V  Measured (VDD, VSS)            Run
 ==================================  =====  ========  =============================  ============
-engine, from its M6 pins inward     0.6%   4.2 mV    0.37%, 0.40%                   make_signoff_4
-top, bumps to engines and cells     1.8%   12.6 mV   1.04%, 1.09%                   make_signoff_4
-assembled at 1.25 times the virus   3.0%   21.0 mV   1.302%, 1.359%                 make_signoff_4
+engine, from its M6 pins inward     0.6%   4.2 mV    0.37%, 0.39%                   make_signoff_6
+top, bumps to engines and cells     1.8%   12.6 mV   1.10%, 1.13%                   make_signoff_6
+assembled at 1.25 times the virus   3.0%   21.0 mV   1.379%, 1.407%                 make_signoff_6
 power
 ==================================  =====  ========  =============================  ============
 
@@ -294,11 +294,11 @@ of the power-virus run of each level's bench:
 ==========================================  =========  ============
 Load                                        Power      Run
 ==========================================  =========  ============
-one engine                                  85.2 mW    make_signoff_4
+one engine                                  84.7 mW    make_signoff_6
 of which the seventeen macros               75.0 mW    make_signoff_1
 of which the engine's logic                 10.3 mW    make_signoff_1
-the top's own logic, by difference          38.0 mW    make_signoff_4
-whole block, eight engines and the top      719.5 mW   make_signoff_4
+the top's own logic, by difference          38.2 mW    make_signoff_6
+whole block, eight engines and the top      716.2 mW   make_signoff_6
 ==========================================  =========  ============
 
 The whole block draws about 1.0 A at 0.7 V. Sign-off counts each macro at
@@ -411,8 +411,8 @@ whether a BIST has ended since reset and the mask of the last one. The
 BIST is run on the final netlist by the gate-level ``bist`` and
 ``bist_fault`` runs of both benches, the second against a memory model with
 a planted fault. Both pass at both levels in the gate-level runs of the
-sign-off runs of make_signoff_4, as they did in make_signoff_1 and
-make_signoff_2.
+sign-off runs of make_signoff_6, as they did in make_signoff_1,
+make_signoff_2 and make_signoff_4.
 
 Scan test
 ---------
@@ -446,15 +446,16 @@ netlist.
 Chain figure                           Value                       Run
 =====================================  ==========================  ==============
 top flops on each chain                773 to 790 (6,255 in all)   top_route_5
-flops on each engine chain             492 or 493                  make_signoff_1
-flops on each top chain, end to end    4,715 to 4,730              make_signoff_4
+flops on each engine chain             495                         make_signoff_6
+flops on each top chain, end to end    4,736 to 4,747              make_signoff_6
 lockup latches on each chain           8                           top_route_5
 =====================================  ==========================  ==============
 
-The end-to-end lengths come from the project's scan shift simulation of
-the final netlist (``make final-scan-top``), which shifted a pattern through
-every chain in make_signoff_4, and the others from the stitching logs of
-top_route_5 and make_signoff_1. Note that the ASAP7 scan flop has only an inverted output,
+The engine's chains and the end-to-end lengths come from the project's
+scan shift simulations of the final netlists (``make final-scan-engine``
+and ``make final-scan-top``), which shifted a pattern through every chain
+in make_signoff_6, and the others from the stitching log of top_route_5.
+Note that the ASAP7 scan flop has only an inverted output,
 so a pattern is inverted at every flop of a chain.
 
 Every macro is held idle while ``scan_en`` is high, so tables loaded by
@@ -548,7 +549,7 @@ engine timing views         within the limit of flat timing at every           h
                             boundary group; the reset inputs closest, up to
                             31.4 ps more setup slack than flat against a
                             limit of 32.5 ps
-top sign-off timing         times the engines by their unfolded views, as      make_signoff_4
+top sign-off timing         times the engines by their unfolded views, as      make_signoff_6
                             sign-off reads a hardened block's Liberty as
                             given; flat timing of both netlists meets setup
                             and hold at every corner in both modes

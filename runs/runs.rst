@@ -204,3 +204,12 @@ Records
 - `make_signoff_5 <make_signoff_5.rst>`_: ``make signoff`` in the kept
   build folder on engine_route_14 and top_route_18: both levels SIGNOFF
   PASS, 21 of 22 steps passing (``skew_top`` fails).
+- `top_route_19 <top_route_19.rst>`_: top_route_18 from its hold patch
+  stage, which now also takes a delay buffer out in front of the clock
+  gate whose port registers lay +41.2 ps from the mean at FF and speeds
+  the inputs that lose setup: its recorded sign-off ends in SIGNOFF PASS
+  (hold +3.5 ps at FF) and every own check passes (port registers within
+  38.0 ps of the mean).
+- `make_signoff_6 <make_signoff_6.rst>`_: ``make signoff`` in the kept
+  build folder on engine_route_14 and top_route_19: both levels SIGNOFF
+  PASS, 22 of 22 steps passing; the design's sign-off at the mended RTL.

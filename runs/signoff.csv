@@ -17,15 +17,15 @@ pfe_engine,wire_length_um,325387
 pfe_top,bench_payload_gbps,819.2
 pfe_top,bench_virus_end_ns,7731.5
 pfe_top,bench_virus_start_ns,4731.5
-pfe_top,cell_area_um2,5536.2
+pfe_top,cell_area_um2,5536.17
 pfe_top,core_area_um2,287224
 pfe_top,die_area_um2,288798
 pfe_top,excepted_endpoints,0
 pfe_top,exceptions,1
-pfe_top,hold_slack_ns,0.002134
+pfe_top,hold_slack_ns,0.003452
 pfe_top,period_ns,1
-pfe_top,power_mw,716.218
+pfe_top,power_mw,716.216
 pfe_top,setup_slack_ns,0
 pfe_top,synth_cells,19463
 pfe_top,timed_endpoints,29078
-pfe_top,wire_length_um,776222
+pfe_top,wire_length_um,776220
