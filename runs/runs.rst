@@ -213,3 +213,8 @@ Records
 - `make_signoff_6 <make_signoff_6.rst>`_: ``make signoff`` in the kept
   build folder on engine_route_14 and top_route_19: both levels SIGNOFF
   PASS, 22 of 22 steps passing; the design's sign-off at the mended RTL.
+- `engine_route_15 <engine_route_15.rst>`_: the engine rebuilt by
+  ``make signoff`` from synthesis in an empty build folder on a new
+  machine (make_signoff_7): equal to engine_route_14 up to the buffer
+  ECO's detailed route, then setup +12.1 ps and hold +6.1 ps; its sign-off
+  run ends in SIGNOFF PASS and every own check of the engine passes.

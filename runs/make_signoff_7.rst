@@ -1,0 +1,35 @@
+make_signoff_7
+==============
+
+``make signoff SIGNOFF_JOBS=14`` in a fresh clone of commit a679cd3 (the
+flow of commit 8091ffa) with an empty build folder, on a new machine, from
+20:24. The machine that held make_signoff_6's build folder had been
+replaced, so this is the first run of ``make signoff`` that builds both
+levels from synthesis at the mended RTL.
+
+Engine
+------
+
+The ``build_engine`` step passed after 7,525 s (20:24 to 22:29): the
+engine engine_route_15 (engine_route_15.rst). Since the script runs the
+level sign-off runs only after the top is built, the engine's sign-off
+run and own checks were run by hand in the clone beside the top's build;
+both end in pass (SIGNOFF PASS, 28 checks, and all seven own checks of the
+engine).
+
+Top
+---
+
+The ``build_top`` step began at 22:29 on engine_route_15's views. The
+top's tree and global route read, against top_route_17 on
+engine_route_14's views::
+
+   make_signoff_7: top_report: cts timing (ps) setup_slow -35.6, tns_slow -1133.1, hold_slow 5.7, hold_tns_slow 0.0, setup_fast 9.7, tns_fast 0.0, hold_fast -0.8, hold_tns_fast -0.8
+   top_route_17:   top_report: cts timing (ps) setup_slow -25.2, tns_slow -388.2, hold_slow 6.7, hold_tns_slow 0.0, setup_fast 29.8, tns_fast 0.0, hold_fast 3.8, hold_tns_fast 0.0
+   make_signoff_7: top_report: global route timing (ps) setup_slow -54.2, tns_slow -905.1, hold_slow 16.1, hold_tns_slow 0.0, setup_fast 0.0, tns_fast 0.0, hold_fast -14.2, hold_tns_fast -754.4
+   top_route_17:   top_report: global route timing (ps) setup_slow -59.8, tns_slow -943.9, hold_slow 8.7, hold_tns_slow 0.0, setup_fast 0.0, tns_fast 0.0, hold_fast -10.6, hold_tns_fast -34.5
+
+The top's placement is timing driven, so new engine views give it a new
+placement and tree. The global route ended at 23:19; the top's detailed
+route and ECO stages followed (top_route_17 took about five hours from
+its detailed route to its final stage). What they reached is below.

@@ -154,10 +154,13 @@ Open, and measured by no check of the project unless one is named:
   engine_route_13's floorplan and global route, and top_route_19 from
   top_route_17's stages through the flavour swaps; each stage's inputs,
   hashed by content, matched commit 8091ffa when make_signoff_6 kept them.
-  For the mended RTL, `make signoff` in a fresh clone and an empty build
-  folder rebuilt only the engine from synthesis (engine_route_10). The
-  machine that held the build folder was replaced after make_signoff_6,
-  so the signed-off databases are no longer at hand.
+  The machine that held that folder was replaced after make_signoff_6, so
+  the signed-off databases are no longer at hand. On the new machine,
+  `make signoff` in a fresh clone and an empty build folder (make_signoff_7,
+  runs/make_signoff_7.rst) rebuilt the engine from synthesis as
+  engine_route_15, whose sign-off run ends in SIGNOFF PASS (setup +12.1 ps,
+  hold +6.1 ps) with every own check of the engine passing
+  (runs/engine_route_15.rst); no top on engine_route_15 is signed off.
 - The engine's buffer ECO does not repeat exactly at a fixed thread
   count (engine_route_7 against engine_route_6), so a rebuild from
   committed files gives an equally routed but different engine, and the
@@ -253,7 +256,9 @@ seven cores in a fresh clone with an empty HOME for commit f4469b8, and
 7013e1d, 55cee0b and 724d873, and 24 minutes in a fresh clone with an
 empty HOME for commit abb1c98, at low priority beside the top's layout
 run, and 24 and 19 minutes in a fresh clone with an empty HOME for
-commits 5b12239 and a922097 (11 passed, 0 failed each time).
+commits 5b12239 and a922097, and 16 minutes in a fresh clone with an
+empty HOME for commit 7af67c2 on the new machine, at low priority beside
+the engine's layout run (11 passed, 0 failed each time).
 
 `make signoff` rebuilds both levels to GDS, ECO stages included, runs both
 sign-off runs, every own check of the final layouts, the hand-off views
