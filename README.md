@@ -106,10 +106,11 @@ and earlier limited top runs in `runs/signoff_pfe_top_route_*.txt`. The
 recorded figures are in `runs/signoff.csv` (make_signoff_6's runs). Runs
 are described in [runs/](runs/runs.rst); the static drop maps of each
 rail are `runs/ir_*_VDD.png` and `runs/ir_*_VSS.png` (`make ir-maps
-ir-maps-copy`): the engine's from engine_route_7, its 64-byte window's
-from ir_window_2 on engine_route_7, the top's and the assembled ones from
-top_route_16 (with engine_route_7), all of the layouts before the latency
-mend; no map of engine_route_14 or top_route_19 is committed. each names its run in its title.
+ir-maps-copy`): the engine's and its 64-byte window's from
+engine_route_15 (the engine maps' commands of `make ir-maps`, run by hand
+while the top of make_signoff_7 was not yet built), the top's and the
+assembled ones from top_route_16 (with engine_route_7), of the layouts
+before the mend; no map of top_route_19 is committed. Each names its run in its title.
 
 ## What is closed and what is open
 
@@ -202,8 +203,8 @@ Open, and measured by no check of the project unless one is named:
   clock wires, which the router also moves, make that change was not
   traced; the hold patch stage mends what is left at the cost of a second
   detailed route.
-- The static drop maps committed under `runs/` are of the layouts before
-  the mend.
+- The top's and the assembled static drop maps committed under `runs/`
+  are of the layouts before the mend.
 
 ## Release 1.0
 
