@@ -33,3 +33,15 @@ The top's placement is timing driven, so new engine views give it a new
 placement and tree. The global route ended at 23:19; the top's detailed
 route and ECO stages followed (top_route_17 took about five hours from
 its detailed route to its final stage). What they reached is below.
+
+State at 02:17 (this record was written then, with the run still going):
+the top's detailed route ended with no violation (34 minutes), and
+``make`` went through the clock ECO, buffer ECO, flavour swap, final
+clock, final fix and flavour swap stages to the hold patch stage. The
+flavour swap stage's last lines read setup -47.0 ps at SS and hold
+-12.1 ps at FF on its routed extraction; the hold patch stage, after its
+swaps, read setup met at every corner and hold 2.6 / 12.2 / -0.5 ps at SS
+/ TT / FF before its four hold buffers were routed. No final stage, no
+top sign-off run and no own check of the top had ended then, so this run
+signs off nothing at the top; its figures above are the flow's own, not
+sign-off's.
