@@ -45,3 +45,21 @@ swaps, read setup met at every corner and hold 2.6 / 12.2 / -0.5 ps at SS
 top sign-off run and no own check of the top had ended then, so this run
 signs off nothing at the top; its figures above are the flow's own, not
 sign-off's.
+
+The ``build_top`` step then passed after 14,616 s (22:29 to 02:33). In
+the hold patch stage, ten clock delay buffers came out in front of seven
+gates of north port 0, spine port 0 and spine port 4 whose port registers
+lay +40.3 to +48.9 ps from the top's mean arrival at some corner, and 86
+cells went one flavour faster on the inputs that lost setup; after five
+flavour swaps and four hold buffers, the 18 touched nets were routed
+again. The final stage's report (the flow's figures, before sign-off)::
+
+   top_report: final timing (ps) setup_slow 0.0, tns_slow 0.0, hold_slow 15.2, hold_tns_slow 0.0, setup_fast 0.0, tns_fast 0.0, hold_fast -1.3, hold_tns_fast -1.3
+   top_report: final clock slow mean 992.1 ps, spread 281.4 ps (748.9 to 1030.3), port registers 1552, worst +38.1 ps at g_port[7].u_north/u_buffer/skid_data[11]$_DFF_P_
+   top_report: final 42241 cells, cell area 5731 um2, utilization 86.8%
+
+So the rebuilt top (top_route_20 in the runs table) ends its flow 1.3 ps
+short of hold at FF at one endpoint, against top_route_19's +3.4 ps; the
+stage had named north port 0's ``out_data[56]`` (-3.4 ps after its clock
+edits) as the worst, as in top_route_19, where no cell was left to swap.
+The sign-off runs of make_signoff_7 began at 02:33.
