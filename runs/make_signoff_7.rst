@@ -63,3 +63,28 @@ short of hold at FF at one endpoint, against top_route_19's +3.4 ps; the
 stage had named north port 0's ``out_data[56]`` (-3.4 ps after its clock
 edits) as the worst, as in top_route_19, where no cell was left to swap.
 The sign-off runs of make_signoff_7 began at 02:33.
+
+Sign-off runs
+-------------
+
+``signoff_pfe_engine`` passed after 324 s: SIGNOFF PASS pfe_engine, 27
+passed (lock, and record, since ``--record`` wrote the figures, not
+applicable in the clone). ``signoff_pfe_top`` (02:38 to 03:08) ended in
+**SIGNOFF FAIL**, with 27 checks passing, DRC and LVS among them, and
+one failing, slack, at one endpoint::
+
+   fail hold/func/FF: -0.001847 ns (at least 0), st_data[56] to g_port[0].u_north/u_buffer/out_data[56]$_DFF_P_/D; 1 of 14477 endpoints miss, by 0.001847 ns in all
+   fail hold/shift/FF: the same endpoint and figure
+   setup/func/SS 0 ns (a scan lockup latch that borrows time); hold/func/SS +15.2 ps, hold/func/TT +12.0 ps
+   drop/VDD 1.0999 % (at most 1.8); drop/VSS 1.1816 % (at most 1.8)
+   port_skew/func/FF/clk 0.039171 ns (at most 0.05); slew/func/TT 37.636 ps (at most 60), 0 of 6319 pins over
+   SIGNOFF FAIL pfe_top (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The check lines are in ``runs/signoff_pfe_top_make_signoff_7.txt``. The
+path is the one that set top_route_19's worst hold at FF (+3.5 ps there):
+``st_data[56]`` through an OA21 into north port 0's ``out_data[56]``.
+The hold patch stage found no setup room for a buffer on it and swapped
+its OA21 to RVT (-3.4 to -0.5 ps on unextracted nets); the route of the
+touched nets then took it to -1.8 ps. The stage has nothing further to
+try on such a path, so the rebuild from committed files misses hold here
+by 1.8 ps, and the top is not signed off by this run.

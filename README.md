@@ -162,11 +162,13 @@ Open, and measured by no check of the project unless one is named:
   engine_route_15, whose sign-off run ends in SIGNOFF PASS (setup +12.1 ps,
   hold +6.1 ps) with every own check of the engine passing
   (runs/engine_route_15.rst). Its top, top_route_20 on
-  engine_route_15's views, routed clean, but the flow's final report reads
-  hold -1.3 ps at FF at one endpoint (setup met): a rebuild from committed
-  files does not yet give a top that closes hold with margin. Its sign-off
-  run had not ended when this README was written; no top on
-  engine_route_15 is signed off (runs/make_signoff_7.rst).
+  engine_route_15's views, routed clean, and its sign-off run ends in
+  **SIGNOFF FAIL**: 27 checks pass, DRC and LVS among them, and slack
+  fails on hold at FF, -1.8 ps at one endpoint (`st_data[56]` into north
+  port 0's `out_data[56]`, the path that set top_route_19's +3.5 ps),
+  where the hold patch stage found no setup room for a buffer. So a
+  rebuild from committed files does not yet give a top that is signed
+  off; `signoff/pending` lists the miss (runs/make_signoff_7.rst).
 - The engine's buffer ECO does not repeat exactly at a fixed thread
   count (engine_route_7 against engine_route_6), so a rebuild from
   committed files gives an equally routed but different engine, and the
