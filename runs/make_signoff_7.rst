@@ -88,3 +88,15 @@ its OA21 to RVT (-3.4 to -0.5 ps on unextracted nets); the route of the
 touched nets then took it to -1.8 ps. The stage has nothing further to
 try on such a path, so the rebuild from committed files misses hold here
 by 1.8 ps, and the top is not signed off by this run.
+
+The failing path as sign-off's FF hold report gives it (func): the input
+delay is referred to the clock of ``g_port[5].u_spine``'s skid register,
+560.8 ps; the data passes six RVT ``BUFx2`` (the input buffer and five
+hold buffers), the RVT OA21 and two more RVT ``BUFx2`` and arrives at
+684.5 ps; the capture clock reaches ``out_data[56]`` behind
+``g_port[0].u_north/u_buffer/u_head_gate/u_cell_clone1`` at 672.4 ps,
+and with 8.0 ps of uncertainty and 5.9 ps of hold time the data is
+required at 686.3 ps. Every cell on the data path is already of the
+slowest flavour. Whether an earlier capture clock for that gate, or a
+delay cell in place of a buffer, fits the path's setup at SS was not
+tried.

@@ -33,7 +33,10 @@ by one `make` from an empty one: engine_route_14 from engine_route_13's
 placement and tree, top_route_19 from top_route_17's stages through the
 flavour swaps (see the open items below). The machine that held that
 folder has since been replaced, so the signed-off databases are gone and
-only their records remain here.
+only their records remain here. On the new machine, `make signoff` from
+an empty build folder (make_signoff_7) rebuilt an engine that is signed
+off and a top that misses hold at FF by 1.8 ps at one endpoint (see the
+open items).
 
 The RTL before commit db4f7a6 placed a beat's first candidate in cycle 9
 (limit 8) when the beat followed the last record of a busy beat behind
