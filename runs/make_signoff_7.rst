@@ -100,3 +100,40 @@ required at 686.3 ps. Every cell on the data path is already of the
 slowest flavour. Whether an earlier capture clock for that gate, or a
 delay cell in place of a buffer, fits the path's setup at SS was not
 tried.
+
+Own checks
+----------
+
+The run ended at 03:45 (7 h 21 min from 20:24), with 20 of 22 steps passing::
+
+   make signoff summary
+     build_engine         pass  power_pins: VSS on M6 in 506 pieces
+     build_top            pass  top_report: final 42241 cells, cell area 5731 um2, utilization 86.8%
+     channels             pass  TOP CHANNELS PASS: 13 channels, the widest 12.000 um, limit 12 um
+     clock_slew           pass  CLOCK SLEW PASS: no SDC sets a clock slew limit, so no own measurement is needed
+     flat_timing          fail  FLAT TIMING FAIL: 2 misses in pfe_top with 8 block parasitics at SS, TT, FF in func, shift, first: func FF: hold WNS -1.
+     handoff              pass  HANDOFF CHECK PASS: every engine boundary group within its limit of flat timing, setup at SS and hold at FF
+     ir_assembled         pass  IR ASSEMBLED PASS: VDD 1.375% (9.62 mV), worst engine u_engine_5 at 1.130%, top alone at 1.375%; VSS 1.477% (10.34 mV), 
+     ir_window            pass  IR WINDOW PASS: pfe_engine workload window 1032.5 to 5032.5 ns: VDD 0.450% (3.15 mV), VSS 0.449% (3.14 mV) against 0.6%,
+     m6_bands             pass  M6 BANDS PASS: 11 bands free in 6_final.odb and pfe_engine.lef
+     reset_engine         pass  RESET XCHECK PASS: pfe_engine has known control outputs in all 32 cycles after a 4-cycle reset in the netlist final.v
+     reset_rtl            pass  RESET XCHECK PASS: pfe_top has known control outputs in all 32 cycles after a 16-cycle reset
+     reset_top            pass  RESET XCHECK PASS: pfe_top has known control outputs in all 32 cycles after a 16-cycle reset in the netlist final.v
+     scan_engine          pass  SCAN SHIFT PASS: 8 chains of 495, 495, 495, 495, 495, 495, 495, 495 flops in pfe_engine
+     scan_top             pass  SCAN SHIFT PASS: 8 chains of 4739, 4747, 4747, 4738, 4745, 4737, 4743, 4739 flops in pfe_top
+     signoff_pfe_engine   pass  signoff_all: pfe_engine exit 0, SIGNOFF PASS pfe_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, leve
+     signoff_pfe_top      fail  signoff_all: pfe_top exit 1, SIGNOFF FAIL pfe_top (not signed off): 27 passed; failed: slack; not applicable: lock, froz
+     skew_engine          pass  CLOCK SKEW PASS: pfe_engine at SS, TT, FF in func, shift within 80 ps of spread and 40 ps at the ports
+     skew_top             pass  CLOCK SKEW PASS: pfe_top at SS, TT, FF in func, shift within 100 ps of spread and 40 ps at the ports
+     utilization          pass  UTILIZATION PASS: 54.98% of the core, within 52.5% to 55.5% (target 53%)
+     vt_design            pass  VT SHARE PASS: SLVT is 5.8% of 242121 cells in 6_final.odb with 8 times 6_final.odb, at most 28%
+     vt_engine            pass  VT SHARE PASS: SLVT is 7.0% of 24985 cells in 6_final.odb, at most 28%
+     vt_top               pass  VT SHARE PASS: SLVT is 0.3% of 42241 cells in 6_final.odb, at most 28%
+   20 passed, 2 failed (logs in build/signoff_all)
+
+The two failing steps are the top sign-off run and flat timing, both on
+the same endpoint: flat timing reads hold -1.8 ps at FF in func and
+shift (1 endpoint). Every other own check passes on the rebuilt layouts,
+the hierarchy's clock skew and port registers within 40 ps among them;
+the assembled drop is 1.375% VDD / 1.477% VSS at 1.25 times the virus
+load (limit 3%).

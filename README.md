@@ -171,7 +171,9 @@ Open, and measured by no check of the project unless one is named:
   port 0's `out_data[56]`, the path that set top_route_19's +3.5 ps),
   where the hold patch stage found no setup room for a buffer. So a
   rebuild from committed files does not yet give a top that is signed
-  off; `signoff/pending` lists the miss (runs/make_signoff_7.rst).
+  off; `signoff/pending` lists the miss (runs/make_signoff_7.rst). Of that
+  run's 22 steps, 20 pass; flat timing fails on the same endpoint (-1.8 ps
+  at FF), and every other own check passes on the rebuilt layouts.
 - The engine's buffer ECO does not repeat exactly at a fixed thread
   count (engine_route_7 against engine_route_6), so a rebuild from
   committed files gives an equally routed but different engine, and the
