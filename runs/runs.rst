@@ -218,6 +218,7 @@ Records
   machine (make_signoff_7): equal to engine_route_14 up to the buffer
   ECO's detailed route, then setup +12.1 ps and hold +6.1 ps; its sign-off
   run ends in SIGNOFF PASS and every own check of the engine passes.
-- `make_signoff_7 <make_signoff_7.rst>`_: ``make signoff`` from synthesis (20 of 22 steps pass)
-  in an empty build folder; its top, top_route_20 on engine_route_15's
-  views, ends the flow with hold -1.3 ps at FF at one endpoint.
+- `make_signoff_7 <make_signoff_7.rst>`_: ``make signoff`` from synthesis
+  in an empty build folder, 20 of 22 steps passing: engine_route_15
+  SIGNOFF PASS; its top, top_route_20 on engine_route_15's views, SIGNOFF
+  FAIL on hold -1.8 ps at FF at one endpoint, which flat timing also reads.
