@@ -30,7 +30,7 @@ engine_route_14's views::
    top_route_17:   top_report: global route timing (ps) setup_slow -59.8, tns_slow -943.9, hold_slow 8.7, hold_tns_slow 0.0, setup_fast 0.0, tns_fast 0.0, hold_fast -10.6, hold_tns_fast -34.5
 
 The top's placement is timing driven, so new engine views give it a new
-placement and tree. The global route ended at 23:19; the top's detailed
+placement and tree. The global route ended at 23:19 with 4,006 overflows, 3,151 of them on M6 (top_route_17: 3,664 and 2,757; the detailed route below ends with no violation); the top's detailed
 route and ECO stages followed (top_route_17 took about five hours from
 its detailed route to its final stage). What they reached is below.
 

@@ -72,4 +72,4 @@ top_route_17,final stage (no sign-off run),0 (flow report SS),0,-0.5 (FF; flow r
 top_route_18,recorded signoff (SIGNOFF PASS: 29 passed; own skew check fails at +41.2 ps at FF),0 (signoff SS),0,+2.1 (FF; signoff),3664 (top_route_17's global route),0,5536,5b12239 (engine_route_14 views)
 top_route_19,recorded signoff (SIGNOFF PASS: 29 passed; every own check passes),0 (signoff SS),0,+3.5 (FF; signoff),3664 (top_route_17's global route),0,5536,8091ffa (engine_route_14 views)
 engine_route_15,signoff without --record (SIGNOFF PASS: 28 passed; rebuilt from synthesis in an empty build folder),+12.1 (signoff SS),0,+6.1 (FF; signoff),0,0,3520,a679cd3
-top_route_20,signoff in make_signoff_7 (SIGNOFF FAIL: 27 passed; slack fails at one endpoint),0 (signoff SS),0,-1.8 (FF; signoff),,0 (detailed route),5731 (final),a679cd3 (engine_route_15 views)
+top_route_20,signoff in make_signoff_7 (SIGNOFF FAIL: 27 passed; slack fails at one endpoint),0 (signoff SS),0,-1.8 (FF; signoff),4006 (global route),0 (detailed route),5731 (final),a679cd3 (engine_route_15 views)

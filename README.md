@@ -205,7 +205,8 @@ Open, and measured by no check of the project unless one is named:
   read up to 31.4 ps more setup slack than flat timing, against the
   comparison's limit of 32.5 ps (handoff_5).
 - The top's global route keeps 3,664 overflows, 2,757 of them on M6
-  (top_route_17's route, which top_route_19 keeps); in top_route_10 97%
+  (top_route_17's route, which top_route_19 keeps; 4,006 and 3,151 in
+  top_route_20); in top_route_10 97%
   of them lay at the router in the spine's centre, where the eight ports'
   beats converge (runs/top_grt_2.rst). The detailed routes end with no
   violation.
